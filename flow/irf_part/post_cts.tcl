@@ -1,0 +1,30 @@
+source $::env(IRF_FLOW)/common/clock.tcl
+source $::env(IRF_FLOW)/common/scan.tcl
+
+# macro clock pins and clock gates on the register tree, at the flops' mean arrival
+source /opt/signoff/sdc.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_macros_balance $::irf_macro_clock_pins core_clk slow 45.0 BUFx8_ASAP7_75t_L
+clock_gates_rebalance core_clk ICG* ICGx4_ASAP7_75t_L slow 20.0
+
+# chains again in clock tree order, so that shift hops need little hold repair
+scan_hops_on_leaf SDFH*
+scan_restitch SDFH* core_clk scan_in scan_out 4 {*sync*stage0* *sync*first*}
+scan_verify SDFH* scan_in scan_out 4
+scan_hops_on_leaf SDFH*
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+source $::env(IRF_SDC)
+estimate_parasitics -placement
+set before [llength [[ord::get_db_block] getInsts]]
+repair_timing_helper
+utl::info FLW 956 "timing repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,160 @@
+# Own trunk and H-tree of core_clk. A trunk of LVT buffers runs from the corner pin up the
+# west edge to the spine and along it to the die centre. The H-tree splits there into
+# the two halves, then the four columns, and ends in one leaf buffer at each partition
+# clock pin. The top's own registers hang on taps beside the leaves, and the tree
+# builder buffers only those taps, the gated nets behind them and cfg_clk.
+source /opt/signoff/sdc.tcl
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+# ORFS sources this file inside a procedure, so the buffer master is shared as a global
+set ::irf_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_step 60.0
+
+# The regions only guided global placement. The legalizer keeps cells outside a group out
+# of its region, so the tree's buffers could not enter the spine or the strips.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+proc um_to_dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# a clock buffer at x y (um) on input_net, returning its new output net
+proc clock_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set clock_master $::irf_clock_master
+  set inst [odb::dbInst_create $block $clock_master $name]
+  $inst setLocation [um_to_dbu [expr {$x - 0.5 * [ord::dbu_to_microns [$clock_master getWidth]]}]] [um_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# partition clock pins by column, and the spine between the rows
+set clock_net [[$block findBTerm core_clk] getNet]
+set partitions {}
+set spine_low 0
+set spine_high [$die yMax]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  }
+  lappend partitions [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm [$inst getOrient]]
+}
+set spine_low [ord::dbu_to_microns $spine_low]
+set spine_high [ord::dbu_to_microns $spine_high]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set columns [lsort -real -unique [lmap item $partitions {lindex $item 0}]]
+if {[llength $columns] != 4} {
+  utl::error FLW 980 "clock tree: partition clock pins in [llength $columns] columns, expected 4"
+}
+set centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+
+# trunk: root at the pin, then every trunk_step um along the west edge and the spine
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+set trunk_x [expr {$pin_x + 1.0}]
+set sinks [$clock_net getITerms]
+set root [clock_buffer clock_root $trunk_x 0.54 $clock_net]
+set length [expr {$spine_middle + ($centre - $trunk_x)}]
+set stages [expr {int(ceil($length / $trunk_step))}]
+set net $root
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set along [expr {$length * $stage / $stages}]
+  if {$along <= $spine_middle} {
+    set x $trunk_x
+    set y $along
+  } else {
+    set x [expr {$trunk_x + $along - $spine_middle}]
+    set y $spine_middle
+  }
+  set net [clock_buffer clock_trunk_$stage $x $y $net]
+}
+
+# H-tree: halves, then columns
+set west_half [clock_buffer clock_half_west [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] $spine_middle $net]
+set east_half [clock_buffer clock_half_east [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}] $spine_middle $net]
+set column_nets {}
+foreach column {0 1 2 3} {
+  set half [expr {$column < 2 ? $west_half : $east_half}]
+  lappend column_nets [clock_buffer clock_column_$column [lindex $columns $column] $spine_middle $half]
+}
+
+# leaves at the partition clock pins, and taps for the top's registers beside them
+set taps {}
+set north_taps {}
+set spine_taps {}
+foreach column {0 1 2 3} {
+  set x [lindex $columns $column]
+  set column_net [lindex $column_nets $column]
+  foreach item $partitions {
+    lassign $item px py iterm orient
+    if {$px != $x} continue
+    set side [expr {$orient eq "MX" ? "south" : "north"}]
+    set leaf_y [expr {$orient eq "MX" ? $spine_low + 1.62 : $spine_high - 1.62}]
+    set leaf [clock_buffer clock_leaf_${side}_$column $x $leaf_y $column_net]
+    move_sink $iterm $leaf
+  }
+  lappend spine_taps [clock_buffer clock_spine_$column [expr {$x + 3.0}] $spine_middle $column_net]
+  lappend north_taps [clock_buffer clock_north_$column $x [expr {[ord::dbu_to_microns [$die yMax]] - 2.7}] $column_net]
+}
+set slot_tap [clock_buffer clock_slot [lindex $columns 0] [expr {$spine_low - 1.62}] [lindex $column_nets 0]]
+
+# the top's registers and clock gates to the tap of their place
+set north_low [expr {$spine_high + 0.5 * ($spine_high - $spine_low)}]
+set slot_east [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set nearest 0
+  foreach column {1 2 3} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+      set nearest $column
+    }
+  }
+  if {$y > $north_low} {
+    move_sink $iterm [lindex $north_taps $nearest]
+  } elseif {$y < $spine_low && $x < $slot_east} {
+    move_sink $iterm $slot_tap
+  } else {
+    move_sink $iterm [lindex $spine_taps $nearest]
+  }
+}
+
+# the tree builder buffers the taps, the gated nets and cfg_clk
+set built [concat $north_taps $spine_taps [list $slot_tap [[$block findBTerm cfg_clk] getNet]]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend built [[$inst findITerm GCLK] getNet]
+  }
+}
+set names [lmap net $built {$net getName}]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names]]
+utl::info FLW 981 [format "clock tree: trunk of %d buffers over %.0f um, H-tree to %d partition pins, %d nets for the tree builder" \
+  [expr {$stages + 1}] $length [llength $partitions] [llength $names]]
