@@ -1,0 +1,58 @@
+include = "signoff/irf_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/irf_top/results/asap7/irf_top/base/1_2_yosys.v"
+odb = "build/irf_top/results/asap7/irf_top/base/6_final.odb"
+gds = "build/irf_top/results/asap7/irf_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irf_top.sdc"]
+
+[[macro]]
+name = "irf_part"
+lef = "build/irf_part/abstract/irf_part.lef"
+gds = "build/irf_part/results/asap7/irf_part/base/6_final.gds"
+lib = { slow = "build/irf_part/abstract/irf_part_slow.lib", fast = "build/irf_part/abstract/irf_part_fast.lib", typical = "build/irf_part/abstract/irf_part_typical.lib" }
+report = "build/signoff/irf_part/report.json"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request"]
+reason = "register-port request, registered on cfg_clk, into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.acknowledge"]
+reason = "register-port acknowledge flag, from core_clk into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_write", "cfg_addr", "cfg_wdata", "u_cfg_port.read_hold"]
+reason = "held by the requester or the core until the synchronized request or acknowledge has settled"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "only the 15 field bits of the 32-bit register-port data are implemented; the rest are reserved"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement"
