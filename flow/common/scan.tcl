@@ -199,6 +199,9 @@ proc scan_connect_chains {orders in_bus out_bus first avoid_end} {
     }
     set old [$output getNet]
     $output disconnect
+    if {$old ne "NULL" && [$old getName] eq [$output getName]} {
+      $old rename "${out_bus}_${index}_logic"
+    }
     $output connect $net
     scan_prune_driver $old
     utl::info FLW 946 "scan chain $index: [llength $order] flops from [$input getName] to [$output getName]"
@@ -363,8 +366,14 @@ proc scan_restitch {scan_pattern clock in_bus out_bus chains avoid_end {first 0}
     if {$output eq "NULL"} {
       utl::error FLW 954 "scan restitch: no port $out_bus\[$index\]"
     }
-    lappend old [$output getNet]
+    set net [$output getNet]
+    lappend old $net
     $output disconnect
+    # the old net stays in the logic and must not keep the port's name, or the
+    # written netlist joins it to the port
+    if {$net ne "NULL" && [$net getName] eq [$output getName]} {
+      $net rename "${out_bus}_${index}_logic"
+    }
   }
 
   set orders {}
