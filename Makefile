@@ -116,3 +116,5 @@ ci-place: irf_part-place
 
 -include flow/irf_top.mk
 -include flow/ci.mk
+-include flow/signoff.mk
+-include flow/checks.mk

@@ -1,0 +1,57 @@
+# project checks that the sign-off command does not make
+CHECKS_OUT := build/checks
+CHECKS_PART_RESULTS := build/irf_part/results/asap7/irf_part/base
+CHECKS_TOP_RESULTS := build/irf_top/results/asap7/irf_top/base
+
+# newest database of a level, or a missing name so that the check fails
+checks_newest = $(or $(lastword $(wildcard $(addprefix $(1)/,$(2)))),$(1)/$(lastword $(2)))
+CHECKS_LATE_STAGES := 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb
+CHECKS_PART_DB = $(call checks_newest,$(CHECKS_PART_RESULTS),$(CHECKS_LATE_STAGES))
+CHECKS_TOP_DB = $(call checks_newest,$(CHECKS_TOP_RESULTS),3_place.odb $(CHECKS_LATE_STAGES))
+CHECKS_TOP_SCAN_DB = $(call checks_newest,$(CHECKS_TOP_RESULTS),$(CHECKS_LATE_STAGES))
+
+.PHONY: checks check-vt check-vt-part check-vt-top check-scan-part check-scan-top check-xprop
+.PHONY: checks-bad check-vt-bad check-scan-bad check-xprop-bad
+
+checks: check-vt check-scan-part check-scan-top check-xprop
+
+check-vt: check-vt-part check-vt-top
+
+check-vt-part:
+	@mkdir -p $(CHECKS_OUT)
+	VT_DB=$(CHECKS_PART_DB) VT_LEVEL=irf_part VT_REPORT=$(CHECKS_OUT)/vt_irf_part.txt \
+	  openroad -exit -no_init checks/vt_report.tcl
+
+check-vt-top:
+	@mkdir -p $(CHECKS_OUT)
+	VT_DB=$(CHECKS_TOP_DB) VT_LEVEL=irf_top VT_REPORT=$(CHECKS_OUT)/vt_irf_top.txt \
+	  openroad -exit -no_init checks/vt_report.tcl
+
+check-scan-part:
+	checks/scan_shift irf_part $(CHECKS_PART_DB)
+
+check-scan-top:
+	checks/scan_shift irf_top $(CHECKS_TOP_SCAN_DB)
+
+check-xprop:
+	checks/xprop
+
+# each check once on a bad input, where it must fail
+checks-bad: check-vt-bad check-scan-bad check-xprop-bad
+
+check-vt-bad:
+	@mkdir -p $(CHECKS_OUT)
+	VT_GOOD_DB=$(CHECKS_PART_DB) VT_BAD_DB=$(CHECKS_OUT)/vt_bad.odb \
+	  openroad -exit -no_init tests/cases/vt_bad.tcl
+	! VT_DB=$(CHECKS_OUT)/vt_bad.odb VT_LEVEL=irf_part VT_REPORT=$(CHECKS_OUT)/vt_bad.txt \
+	  openroad -exit -no_init checks/vt_report.tcl
+
+check-scan-bad:
+	@mkdir -p $(CHECKS_OUT)
+	SCAN_GOOD_DB=$(CHECKS_PART_DB) SCAN_BAD_DB=$(CHECKS_OUT)/scan_bad.odb \
+	  openroad -exit -no_init tests/cases/scan_bad.tcl
+	! checks/scan_shift irf_part $(CHECKS_OUT)/scan_bad.odb $(CHECKS_OUT)/scan_bad
+
+check-xprop-bad:
+	tests/cases/xprop_bad.sh $(CHECKS_OUT)/xprop_bad/rtl
+	! XPROP_RTL=$(CHECKS_OUT)/xprop_bad/rtl checks/xprop $(CHECKS_OUT)/xprop_bad
