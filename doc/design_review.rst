@@ -111,8 +111,11 @@ severity, the fix and the bench run or flow run that covers it.
      - Counts become placed estimates with measured growth before THREADS is
        chosen. A choice other than 8 needs its own floorplan and pin plan
        first.
-     - First-synthesis counts, the estimates and the choice, recorded in
-       runs/. Not yet run.
+     - Run r01 (runs/r01-first-synthesis.rst): the partition measured 26,717
+       cells after its clock tree and hold repair, and 7 threads give an
+       estimated 196,100 placed cells against 223,500 for 8. THREADS is 7,
+       with its own floorplan and pin plan in the specification (section
+       Floorplan).
    * - R10
      - The register port could capture address and data before they had
        arrived. ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``

@@ -295,7 +295,8 @@ thread and ``opd_a``, ``opd_b`` and ``opd_c`` set to the three registers.
 Index 0 reads as zero. Window commands deliver their operands like any other
 issue, trapping ones included, read in the window that was current before the
 command. An issue that is not accepted gives no ``opd_valid``. While
-``opd_valid`` is 0 the other operand outputs are not specified.
+``opd_valid`` is 0, ``opd_thread`` is 0 and ``opd_a``, ``opd_b`` and
+``opd_c`` are not specified.
 
 The operands of an issue in cycle i reflect all write-backs that arrived at
 the pins no later than cycle i+3 and none that arrived later. A newer
@@ -316,7 +317,7 @@ An accepted window command at the pins in cycle c is decided as given in the
 Lannion-IRF specification (section Window-state unit). If it traps,
 ``trap_valid`` is 1 in cycle c+2 only, with ``trap_thread``, ``trap_kind``,
 ``trap_other`` and ``trap_window`` set. While ``trap_valid`` is 0 the other
-trap outputs are not specified. Each accepted window command, moving or not,
+trap outputs are 0. Each accepted window command, moving or not,
 stalls its thread in cycles c+1 to c+12. The thread's next issue can come in
 cycle c+13 and reads the window that is current after the command.
 

@@ -4,7 +4,7 @@ Lannion-IRF specification
 Overview
 --------
 
-Lannion-IRF is the windowed integer register file of an eight-thread in-order
+Lannion-IRF is the windowed integer register file of a multithreaded in-order
 core. Each cycle it reads three 64-bit operands for one thread and takes two
 64-bit write-backs. It keeps the SPARC V9 window state of each thread and
 raises spill, fill and clean-window trap requests. It is built on ASAP7 for
@@ -17,7 +17,9 @@ the bypass, the window-state unit and the register port. Each level has a
 sign-off configuration (``signoff/irf_top.toml`` and
 ``signoff/irf_part.toml``).
 
-THREADS is a parameter of the top. It is 8 as planned, and 6 to 8 are legal.
+THREADS is a parameter of the top, and 6 to 8 are legal. The plan had 8, and
+the first synthesis set it to 7 (section Sizes from the first synthesis), so
+the top holds seven partitions and 14 SRAM macros.
 NWINDOWS is fixed at 8. The register index has five bits and follows the SPARC
 numbering.
 
@@ -608,7 +610,7 @@ Clocks and clock tree
 ---------------------
 
 ``core_clk`` enters at the southwest corner. A trunk of LVT buffers on M6 and
-M7 runs to the die center and feeds an H-tree whose leaves are the eight
+M7 runs to the die center and feeds an H-tree whose leaves are the seven
 partition clock pins, at the middle of each partition's spine edge, and the
 top's own leaf clusters. ``cfg_clk`` has a small tree in the west region only.
 
@@ -650,7 +652,7 @@ Every flop is a scan flop (SDFH, QN output only), so the chains invert. Each
 partition has four chains on ``core_clk``. The top adds two ``core_clk``
 chains and one ``cfg_clk`` chain. Each chain has top ports of its own. No
 chain mixes clocks, and no lockup latch is needed. There are N = 4 x THREADS +
-3 chains (35 for 8 threads).
+3 chains (31 for 7 threads).
 
 .. list-table::
    :header-rows: 1
@@ -697,51 +699,106 @@ level are RVT. LVT is used where slack needs it and for the clock tree.
 Floorplan
 ---------
 
-The figures of this section are estimates, to be redone from the first
-synthesis. A partition has about 23,000 cells, of which about 3,400 are flops,
-and 468 um2 of macros. At 54% utilization it is about 84 x 76 um. The top is
-about 384 x 192 um, drawn for 8 threads.
+The plan was drawn for 8 threads with partitions of about 84 x 76 um and a top
+of about 384 x 192 um. The first synthesis set THREADS to 7 (section Sizes
+from the first synthesis), and the floorplan below is drawn for 7.
 
 ::
 
-               north: write-back in, operands out, bit-sliced (bit 0 west)
-   +-----------------------------------------------------------------+
-   | north strip: write-back registers, history, bypass, operands    |
-   | [ P0  R0 ] [ P1  R0 ] [ P2  R0 ] [ P3  R0 ]                     |
-   W spine: WSU, cfg port  ...  crossbar OR tree  ...  issue regs   E
-   | [ P4  MX ] [ P5  MX ] [ P6  MX ] [ P7  MX ]                     |
-   | south strip: scan and reset ports                               |
-   +-----------------------------------------------------------------+
+              north: write-back in, operands out, bit-sliced (bit 0 west)
+   +--------------------------------------------------------------------+
+   | north strip: write-back, history, bypass, operand registers,       |
+   |              issue stages 2 to 4                                   |
+   | [ P0  R0 ]   [ P1  R0 ]   [ P2  R0 ]   [ P3  R0 ]                  |
+   W spine: crossbar OR tree, core reset synchronizer        issue regs E
+   | [ WSU,     ] [ P4  MX ]   [ P5  MX ]   [ P6  MX ]                  |
+   | [ cfg port ]                                                       |
+   | south strip: scan and reset pins                                   |
+   +--------------------------------------------------------------------+
    core_clk at the southwest corner
 
-The partitions stand in two rows of four, 8 um apart (12 um at most), with
-their pin edges facing a spine of about 28 um whose height is set by the
-horizontal buses across it. The north row is placed R0 and the south row MX.
+The partitions stand in two rows, four in the north row (R0) and three in the
+three eastern columns of the south row (MX), with their pin edges facing the
+spine. The south-west slot holds the window-state unit, the register port and
+the cfg reset synchronizers, and the west pins (trap requests and register
+port) are centred on it. The stage 2 to 4 registers of the issue pipeline sit
+in the north strip beside the bypass that reads them.
+
 In the partition's frame the pin edge is south. The two macros stand in the
-northwest and northeast corners, flush with the north edge, with their pins
-facing the window array. The northeast macro is therefore placed R0 and the
-northwest macro MY. The read and output registers sit along the pin edge.
+northwest and northeast corners, flush with the north edge to within one
+routing track, with their pins facing the window array. The northeast macro is
+therefore placed R0 and the northwest macro MY. The read and output registers
+sit along the pin edge.
 
-Issue enters at the east, trap requests and the register port leave at the
-west, and clock, reset and scan are at the south. The north pins are
-bit-sliced. Bit i of ``opd_a``, ``opd_b``, ``opd_c``, ``wb0_data`` and
-``wb1_data`` stand together, from bit 0 at the west to bit 63 at the east,
-with the control pins in the middle, so the bypass is local to each bit slice
-of the north strip. The full order is given in the Lannion-IRF integration
-notes (section North pin order). Operands and write-backs cross the north
-partitions on M7, which the partitions leave free.
+The north pins are bit-sliced. Bit i of ``opd_a``, ``opd_b``, ``opd_c``,
+``wb0_data`` and ``wb1_data`` stand together, from bit 0 at the west to bit 63
+at the east, with the control pins in the middle, so the bypass is local to
+each bit slice of the north strip. The full order is given in the Lannion-IRF
+integration notes (section North pin order). The partition's pins follow the
+same bit order, so each bit of every window register stays in its slice.
+Operands and write-backs cross the north partitions on M7, which the
+partitions leave free.
 
-A choice of 6 threads (two rows of three) or 7 needs its own floorplan and pin
-plan before any layout.
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+After the clock tree of run r02 the partition's cells take 3,316 um2, with 28
+um2 of taps and 468 um2 of macros, 3,812 um2 in all. At 54% that needs 7,059
+um2 of core. For a 2:1 top with four columns, 8 um channels, a spine of about
+28 um and strips of about 9 um, the width is about 13 um more than the height,
+which gives a height of 77.8 um. On 288 rows the partition already measured
+54.0% at the clock tree, before any repair after routing, so the core is 90.72
+x 78.84 um (1,680 sites by 292 rows, 7,152 um2) and ends at about 53%. The die
+adds one row of margin at the north and south edges, where the outer supply
+rails need room for their vias, and is 90.72 x 79.38 um.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Dimension
+     - um
+     - Derivation
+   * - Width
+     - 401.328
+     - 4 x 90.72 partitions, 3 x 8.208 channels (12 um at most), 2 x 6.912
+       end margins
+   * - Height
+     - 200.880
+     - half the width, rounded up to the 2.16 um grid
+   * - Partition rows
+     - 2 x 79.38
+     - the partition's die
+   * - North strip
+     - 6.48
+     - 631 um2 of north-strip cells x 1.25 growth / 45% / 401.3 um = 4.37,
+       plus a 1.08 um halo, rounded up to 2.16 um
+   * - South strip
+     - 2.16
+     - the south port buffers under their pins
+   * - Spine
+     - 33.48
+     - what the 2:1 height leaves. Its 388 horizontal buses need 23.4 um on
+       M4 and M6 at half their tracks
+
+The channels and end margins are multiples of 0.432 um, the common grid of the
+sites and the M5 tracks. The floorplan scripts read the partition's outline
+from its abstract and derive these figures. Run r04 placed the top on a
+stand-in of 90.72 x 78.84 um, which gave a spine of 34.56 um.
 
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection records the cell counts of the first synthesis, the placed
-estimates with the growth that scan, hold repair and the clock tree add, and
-the choice of THREADS within 6 to 8 whose estimated total comes nearest
-196,000 placed cells. The figures and the choice are recorded in runs/ and
-entered here.
+The first synthesis and placement of both levels are recorded in runs/ (run
+r01). The partition synthesized to 25,116 cells with 3,401 flops, placed at
+24,023 and grew to 26,717 after the clock tree and hold repair. The top's own
+logic synthesized to 7,985 cells at 8 threads and placed at 9,073. The
+estimated total placed count is 223,500 cells at 8 threads, 196,100 at 7 and
+168,700 at 6, so THREADS is 7. A later pass that removes much of the hold
+repair would bring 8 threads nearer, and the choice would then be reviewed.
 
 Port budgets between the levels
 -------------------------------
@@ -754,7 +811,7 @@ The top's side is mostly wire. The issue register stands at the east end of
 the spine and the window-state unit at the west end, and the write-back buses
 come from the north strip across the north row, so a partition input can
 travel about 330 um. Outputs travel as far and also pass the OR tree of the
-eight partitions before the crossbar register, and get 100 ps more outside.
+seven partitions before the crossbar register, and get 100 ps more outside.
 
 Verification figures
 --------------------
@@ -785,7 +842,10 @@ The self-checking testbench prints each figure as ``FIGURE name value``.
 What is not specified
 ---------------------
 
-The window contents after a core reset are not specified, and neither are
+The globals and the backing-store rows outside the windows that a cut swap
+was moving keep their contents through a core reset. The outs, ins and locals
+do not, because the reset returns ``bank_sel`` to 0. Their contents after a
+core reset are not specified, and neither are
 registers filled from backing-store rows that have not been written since
 reset. If a thread has a write-back at the pins in cycles c to c+3 of its
 window command, the operands of that command and the contents of the thread's

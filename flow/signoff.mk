@@ -1,0 +1,14 @@
+# every level from a clean checkout, then the sign-off command on each
+# The top is built only to its clock tree so far, so its run fails on every
+# check that needs the routed layout; signoff/pending lists those misses.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-part signoff-top
+
+signoff: signoff-part signoff-top
+
+signoff-part: irf_part-abstract
+	signoff run signoff/irf_part.toml -j 8 --out $(SIGNOFF_OUT)/irf_part
+
+signoff-top: signoff-part irf_top-cts
+	signoff run signoff/irf_top.toml -j 8 --out $(SIGNOFF_OUT)/irf_top

@@ -1,0 +1,70 @@
+Runs
+====
+
+Slack is at SS for setup and FF for hold, from the flow's own timing at the
+stage reached. Area is the standard-cell area without taps and fill. The top's
+runs use stand-in views of the partition unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - irf_part
+     - clock tree
+     - +7.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 3,130 placed
+     - r01-first-synthesis, r02-partition-clock-tree
+   * - r02
+     - irf_part
+     - global route
+     - +0.7
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 3,316 at the clock tree
+     - r02-partition-clock-tree
+   * - r03
+     - irf_top, 8 threads
+     - placement
+     - -9.8 (scan_en), -3.5 functional
+     - -439.7
+     - not run
+     - not run
+     - not run
+     - 1,457
+     - r03-top-placement
+   * - r04
+     - irf_top, 7 threads
+     - placement
+     - -25.9 (scan_en), +41.6 functional
+     - -2,194.6
+     - not run
+     - not run
+     - not run
+     - 1,418
+     - r03-top-placement
+   * - r05
+     - irf_top, 7 threads
+     - clock tree
+     - -32.9 functional
+     - -195.5
+     - +9.9
+     - not run
+     - not run
+     - not measured
+     - r05-top-clock-tree
