@@ -5,10 +5,12 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-part signoff-top
 
-signoff: signoff-part signoff-top
+# -k so that one level's failure still lets the other level and the project checks run
+signoff:
+	$(MAKE) -k signoff-part signoff-top checks
 
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 --out $(SIGNOFF_OUT)/irf_part
 
-signoff-top: signoff-part irf_top-cts
+signoff-top: irf_part-abstract irf_top-cts
 	signoff run signoff/irf_top.toml -j 8 --out $(SIGNOFF_OUT)/irf_top
