@@ -3,6 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 NUM_CORES := 4
+# detailed routing is most of the run, so it gets more threads, pinned as well
+ROUTE_CORES := 10
 STAGE := $(ROOT)/flow/common/stage.sh
 PLATFORM_COPY := $(ROOT)/build/platform/asap7
 PLATFORM_STAMP := $(PLATFORM_COPY)/.source.sha256
@@ -85,7 +87,7 @@ irf_part-route: irf_part-grt
 	$(STAGE) $(PART_STAMPS)/route $(PART_WORK)/route.log \
 	  -i $(PART_BASE) $(PART_STAMPS)/grt $(COMMON_SCRIPTS) \
 	  -o $(PART_RESULTS)/5_route.odb \
-	  -- $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(PART_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 irf_part-final: irf_part-route
 	$(STAGE) $(PART_STAMPS)/final $(PART_WORK)/final.log \

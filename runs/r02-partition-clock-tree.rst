@@ -81,3 +81,19 @@ is the data-side delay that the specification plans for the SRAM inputs and
 the port inputs with a zero minimum delay. The lower partition count
 (25,568) does not change the choice of THREADS in run r01: 8 threads
 would give about 214,300 cells and 7 about 188,100, and 7 is still nearer.
+
+Scan shift after the restitch
+-----------------------------
+
+The scan shift simulation (``checks/scan_shift``) on the r02 clock-tree
+database failed on one chain::
+
+   chain 1: 850 flops on core_clk, not inverting, 867 bits checked, 454 wrong
+   chain 1: bit 2 out as x, expected 1
+
+The restitch after the clock tree moved port ``scan_out[1]`` to a new net, and
+the net it left, still named ``scan_out[1]``, carried the buffered partition
+reset. The written netlist joined the two, so the port had two drivers. The
+restitch now renames the net that a port leaves, and the rebuilt clock-tree
+database (run r06) shifts all four chains with 0 wrong bits. The databases of
+r02 had the fault and are not used for the views.

@@ -18,22 +18,28 @@ doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. Both levels are placed at 1.25 ns. Routing,
-GDS and the full sign-off run are open. What is missing is listed in
-signoff/pending and in runs/.
+The design is not signed off. Both levels are placed at 1.25 ns, the
+partition is globally routed and the top has a first clock tree on stand-in
+partition views. Detailed routing, GDS and the full sign-off run are open.
+Every open check is listed with its figure in signoff/pending, and the runs
+are in runs/index.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| operands per cycle | 3.0 | 3.0 | bench workload |
-| operand latency | 5 cycles at most | 5 | bench workload |
-| swap reissue | 13 cycles at most | 13 | bench workload |
-| placed setup slack, irf_part, SS | within 5% of 1.25 ns (-62 ps) | see runs/ | r02 |
-| placed setup slack, irf_top, SS | within 5% of 1.25 ns (-62 ps) | see runs/ | r04 |
-| total placed cells | about 196,000 | estimate 196,100 at 7 threads | r01 |
-| SLVT instances | 0 | 0 (no SLVT view in the platform) | r01 |
-| partition utilization | 54% | see runs/ | r02 |
+| operands per cycle | 3.0 | 3.0 | bench run workload, commit f173c38 |
+| operand latency | 5 cycles at most | 5 | bench run workload |
+| swap reissue | 13 cycles at most | 13 | bench run workload |
+| setup slack, irf_part, SS | 0 at sign-off; -62 ps at most when placed | +5.9 ps placed, +0.7 ps after global route | r02 |
+| hold slack, irf_part, FF | 0 | +10.3 ps after global route | r02 |
+| setup slack, irf_top, SS | 0 at sign-off; -62 ps at most when placed | +41.6 ps placed with scan_en held, -32.9 ps after the first clock tree | r04, r05 (stand-in partition views) |
+| total placed cells | about 196,000 | 196,100 estimated at 7 threads | r01 |
+| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl on r02 and r05 |
+| RVT share | 30% at least | 78.6% irf_part, 75.3% irf_top | checks/vt_report.tcl on r02 and r05 |
+| partition utilization | 54% | 53.3% after global route | r02 |
 | channels between partitions | 12 um at most | 8.2 um | r04 |
-| clock skew, insertion, IR drop, DRC, LVS | see doc/spec.rst | not run | |
+| insertion to a partition clock pin | 330 ps of the 595 ps budget | 310.5 to 328.5 ps | r05 (stand-in partition views) |
+| skew inside a partition | 40 ps | 44.5 ps over flops and SRAM clock pins | r02 |
+| skew and insertion across the hierarchy, IR drop, DRC, LVS | doc/spec.rst | not run | |
 
 ## Use
 
