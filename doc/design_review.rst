@@ -128,6 +128,6 @@ severity, the fix and the bench run or flow run that covers it.
      - ``cfg_req`` is registered in a ``cfg_clk`` flop first and that flop's
        output is synchronized, so address, write flag and data have a full
        ``cfg_clk`` period to settle.
-     - Bench run cfgport with skewed arrivals. The bench can only delay pins
-       within the budget, and the timing side is the ``set_max_delay`` on the
-       capture path.
+     - Bench run cfgport with skewed arrivals, which fails on a copy of the
+       RTL without the request flop (runs/r07-register-port-capture.rst). The
+       timing side is the ``set_max_delay`` on the capture path.
