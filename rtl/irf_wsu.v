@@ -1,5 +1,5 @@
 module irf_wsu #(
-  parameter THREADS = 8
+  parameter THREADS = 7
 ) (
   input  wire               core_clk,
   input  wire               core_reset,

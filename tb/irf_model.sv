@@ -2,7 +2,7 @@
 
 package irf_model_pkg;
 
-  localparam int THREADS = 8;
+  localparam int THREADS = 7;
   localparam int WINDOWS = 8;
   localparam int NEVER = -1000000;
   localparam int ISSUE_LATENCY = 5;
@@ -209,11 +209,17 @@ package irf_model_pkg;
     bit local_known [THREADS][WINDOWS][8];
     logic [63:0] in_value [THREADS][WINDOWS][8];
     bit in_known [THREADS][WINDOWS][8];
+    logic [63:0] stored_local [THREADS][WINDOWS][8];
+    bit stored_local_known [THREADS][WINDOWS][8];
+    logic [63:0] stored_in [THREADS][WINDOWS][8];
+    bit stored_in_known [THREADS][WINDOWS][8];
 
     int stall_last [THREADS];
-    int command_cycle [THREADS];
     int move_cycle [THREADS];
     int window_cycle [THREADS];
+    int swap_cycle [THREADS];
+    bit [2:0] swap_from [THREADS];
+    bit [2:0] swap_to [THREADS];
 
     issue_t previous_issue;
     read_t reads [$];
@@ -224,7 +230,6 @@ package irf_model_pkg;
     int core_rise [$];
     int cfg_fall [$];
     int cfg_rise [$];
-    bit [2:0] reset_cwp [THREADS];
     int check_from;
 
     access_t accesses [$];
@@ -240,7 +245,6 @@ package irf_model_pkg;
     int cycle;
     int errors;
     int max_errors;
-    int operands_delivered;
     int opd_checked;
     int values_checked;
     int operand_mode;
@@ -248,8 +252,6 @@ package irf_model_pkg;
     int traps_seen;
     int moves_seen;
     int reissue_max;
-    int accepted_commands;
-    int accepted_issues;
     int ambiguities_resolved;
     int accepted_queue [$];
 
@@ -261,9 +263,11 @@ package irf_model_pkg;
         trap_enable[t] = 3'b111;
         port_known[t] = 0;
         stall_last[t] = NEVER;
-        command_cycle[t] = NEVER;
         move_cycle[t] = NEVER;
         window_cycle[t] = NEVER;
+        swap_cycle[t] = NEVER;
+        swap_from[t] = 0;
+        swap_to[t] = 0;
         written_cycle[t] = NEVER;
         written_state[t] = 0;
         ambiguity[t].active = 0;
@@ -277,6 +281,10 @@ package irf_model_pkg;
             local_known[t][w][r] = 0;
             in_value[t][w][r] = 0;
             in_known[t][w][r] = 0;
+            stored_local[t][w][r] = 0;
+            stored_local_known[t][w][r] = 0;
+            stored_in[t][w][r] = 0;
+            stored_in_known[t][w][r] = 0;
           end
         end
       end
@@ -285,15 +293,12 @@ package irf_model_pkg;
       cycle = -1;
       errors = 0;
       max_errors = 20;
-      operands_delivered = 0;
       opd_checked = 0;
       values_checked = 0;
       trap_checked = 0;
       traps_seen = 0;
       moves_seen = 0;
       reissue_max = 0;
-      accepted_commands = 0;
-      accepted_issues = 0;
       ambiguities_resolved = 0;
     endfunction
 
@@ -339,13 +344,6 @@ package irf_model_pkg;
       return 0;
     endfunction
 
-    function bit near_cfg_reset(int k);
-      for (int n = 0; n < cfg_fall.size(); n++) begin
-        if (k >= cfg_fall[n] - 1 && k <= cfg_fall[n] + 4) return 1;
-      end
-      return 0;
-    endfunction
-
     function bit stalled(int t, int k);
       return k <= stall_last[t];
     endfunction
@@ -355,17 +353,6 @@ package irf_model_pkg;
     endfunction
 
     // architectural register access
-    function bit register_known(int t, int index);
-      int w;
-      if (index == 0) return 1;
-      if (!state_known[t]) return 0;
-      w = state[t].cwp;
-      if (index < 8) return global_known[t][index];
-      if (index < 16) return in_known[t][(w + 1) % WINDOWS][index - 8];
-      if (index < 24) return local_known[t][w][index - 16];
-      return in_known[t][w][index - 24];
-    endfunction
-
     function void read_register(int t, int w, int index, output logic [63:0] value, output bit known);
       value = 0;
       known = 1;
@@ -417,8 +404,37 @@ package irf_model_pkg;
       end
     endfunction
 
-    function void forget_thread(int t);
-      for (int w = 0; w < WINDOWS; w++) forget_window(t, w);
+    // backing store rows, written by the spill of every move
+    function void spill(int t, int p, bit save);
+      int q;
+      q = save ? p : (p + 1) % WINDOWS;
+      for (int r = 0; r < 8; r++) begin
+        stored_local[t][p][r] = local_value[t][p][r];
+        stored_local_known[t][p][r] = local_known[t][p][r];
+        stored_in[t][q][r] = in_value[t][q][r];
+        stored_in_known[t][q][r] = in_known[t][q][r];
+      end
+    endfunction
+
+    function void forget_stored(int t, int w);
+      for (int r = 0; r < 8; r++) begin
+        stored_local_known[t][w % WINDOWS][r] = 0;
+        stored_in_known[t][w % WINDOWS][r] = 0;
+        stored_in_known[t][(w + 1) % WINDOWS][r] = 0;
+      end
+    endfunction
+
+    // after a core reset every window but the current one is what its rows hold
+    function void reload_stored(int t);
+      for (int w = 0; w < WINDOWS; w++) begin
+        for (int r = 0; r < 8; r++) begin
+          local_value[t][w][r] = stored_local[t][w][r];
+          local_known[t][w][r] = stored_local_known[t][w][r];
+          in_value[t][w][r] = stored_in[t][w][r];
+          in_known[t][w][r] = stored_in_known[t][w][r];
+        end
+      end
+      forget_window(t, state[t].cwp);
     endfunction
 
     // register port
@@ -427,6 +443,7 @@ package irf_model_pkg;
       t = address[5:3];
       value = 0;
       known = 1;
+      if (t >= THREADS) return;
       case (address[2:0])
         3'd0: begin
           value = state_word(reset_value[t]);
@@ -472,6 +489,7 @@ package irf_model_pkg;
     function void port_write(int k, bit [5:0] address, bit [31:0] data);
       int t;
       t = address[5:3];
+      if (t >= THREADS) return;
       before_state[t] = state[t];
       before_enable[t] = trap_enable[t];
       case (address[2:0])
@@ -500,10 +518,12 @@ package irf_model_pkg;
 
     // untracked transfers (around resets) are read back and the model follows
     function void resync_port(int t, int register_index, bit [31:0] value);
+      if (t >= THREADS) return;
       case (register_index)
         0: reset_value[t] = word_state(value);
         1: trap_enable[t] = value[2:0];
         2: begin
+          if (state[t].cwp != value[2:0]) forget_window(t, value[2:0]);
           state[t] = word_state(value);
           state_known[t] = 1;
         end
@@ -516,7 +536,6 @@ package irf_model_pkg;
     function void command(int k, int t, bit [1:0] win, int issue_cycle, int mode);
       outcome_t early;
       outcome_t late;
-      trap_expect_t e;
 
       early = decide(state[t], trap_enable[t], win);
       if (written_cycle[t] == k - 1) begin
@@ -534,6 +553,11 @@ package irf_model_pkg;
       if (!same_outcome(early, late)) begin
         if (early.trap == late.trap && (!early.trap || (early.kind == late.kind && early.window == late.window && early.other == late.other))) begin
           error($sformatf("bench: thread %0d command at %0d meets a port write with outcomes that no output tells apart", t, issue_cycle));
+        end
+        if (early.move || late.move) begin
+          swap_cycle[t] = issue_cycle;
+          swap_from[t] = state[t].cwp;
+          swap_to[t] = early.move ? early.next.cwp : late.next.cwp;
         end
         ambiguity[t].active = 1;
         ambiguity[t].cycle = k + 1;
@@ -557,11 +581,15 @@ package irf_model_pkg;
         e.window = o.window;
         trap_expect[issue_cycle + 2] = e;
       end
-      state[t] = o.next;
       if (o.move) begin
+        spill(t, state[t].cwp, o.next.cwp == state[t].cwp + 3'd1);
+        swap_cycle[t] = issue_cycle;
+        swap_from[t] = state[t].cwp;
+        swap_to[t] = o.next.cwp;
         move_cycle[t] = issue_cycle;
         moves_seen++;
       end
+      state[t] = o.next;
     endfunction
 
     function void resolve(int k, cycle_t observed);
@@ -591,9 +619,6 @@ package irf_model_pkg;
         int b;
         a = core_fall[n];
         b = core_rise[n];
-        if (k == a) begin
-          for (int t = 0; t < THREADS; t++) reset_cwp[t] = state[t].cwp;
-        end
         if (k >= a + 3 && k <= b + 1) begin
           for (int t = 0; t < THREADS; t++) begin
             state[t] = reset_value[t];
@@ -602,16 +627,16 @@ package irf_model_pkg;
             ambiguity[t].active = 0;
           end
         end
+        // a swap of a command from a-8 on has macro accesses or fills in the reset
         if (k == b + 1) begin
           for (int t = 0; t < THREADS; t++) begin
-            if (command_cycle[t] >= a - 16) begin
-              forget_thread(t);
-            end else begin
-              forget_window(t, reset_cwp[t]);
-              forget_window(t, state[t].cwp);
+            if (swap_cycle[t] >= a - 8) begin
+              forget_stored(t, swap_from[t]);
+              forget_stored(t, swap_to[t]);
             end
-            command_cycle[t] = NEVER;
+            reload_stored(t);
             move_cycle[t] = NEVER;
+            swap_cycle[t] = NEVER;
           end
         end
       end
@@ -659,7 +684,7 @@ package irf_model_pkg;
 
       // decision for the issue register
       issue_cycle = k - 1;
-      if (previous_issue.valid) begin
+      if (previous_issue.valid && previous_issue.thread < THREADS) begin
         int t;
         t = previous_issue.thread;
         category = issue_class(issue_cycle);
@@ -673,7 +698,6 @@ package irf_model_pkg;
             read.cwp = state[t].cwp;
             read.reissue = 0;
             if (category == 0) begin
-              accepted_issues++;
               accepted_queue.push_back(issue_cycle);
               if (move_cycle[t] != NEVER && move_cycle[t] > window_cycle[t]) begin
                 read.reissue = issue_cycle - move_cycle[t];
@@ -684,8 +708,6 @@ package irf_model_pkg;
           end
           if (previous_issue.win != 0) begin
             stall_last[t] = issue_cycle + STALL_CYCLES;
-            command_cycle[t] = issue_cycle;
-            if (category == 0) accepted_commands++;
             if (category == 1 && (issue_cycle > core_fall[core_fall.size() - 1])) begin
               error("bench: window command in the uncertain cycle after a core reset");
               state_known[t] = 0;
@@ -709,7 +731,7 @@ package irf_model_pkg;
       for (int p = 1; p >= 0; p--) begin
         writeback_t wb;
         wb = observed.writeback[p];
-        if (wb.valid && wb.index != 0) begin
+        if (wb.valid && wb.index != 0 && wb.thread < THREADS) begin
           write_register(wb.thread, wb.index, wb.data, writeback_certain(k));
         end
       end
@@ -755,7 +777,13 @@ package irf_model_pkg;
       operand_mode = o.mode;
       if (!checking) return;
 
-      if (observed.opd_valid) operands_delivered += 3;
+      if (!observed.opd_valid && observed.opd_thread != 0) begin
+        error($sformatf("opd_thread %0d while opd_valid is 0", observed.opd_thread));
+      end
+      if (!observed.trap_valid && (observed.trap_thread != 0 || observed.trap_kind != 0 || observed.trap_other != 0 || observed.trap_window != 0)) begin
+        error($sformatf("trap outputs while trap_valid is 0: thread %0d kind %0d other %0d window %0d", observed.trap_thread, observed.trap_kind, observed.trap_other, observed.trap_window));
+      end
+
       if (o.mode == 0 && observed.opd_valid) begin
         error($sformatf("opd_valid high with no accepted issue 5 cycles before (opd_thread %0d)", observed.opd_thread));
       end else if (o.mode == 1 && !observed.opd_valid) begin

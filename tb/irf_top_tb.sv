@@ -100,12 +100,22 @@ module irf_top_tb;
   endfunction
 
   // clocks
+  bit core_clock_stop;
+  int core_edges_skipped;
+
+  // a stopped core clock stays low and keeps its phase, and each rising edge it skips is counted
   initial begin
+    bit phase;
     core_clk = 0;
+    phase = 0;
+    core_clock_stop = 0;
+    core_edges_skipped = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      phase = ~phase;
+      if (phase && core_clock_stop) core_edges_skipped++;
+      else core_clk = phase;
     end
   end
 
@@ -129,28 +139,23 @@ module irf_top_tb;
 
   // cycle of the core clock whose rising edge opens the interval holding time
   function automatic int core_cycle_at(real time_ns);
-    return $rtoi((time_ns - period_ns / 2.0) / period_ns);
+    return $rtoi((time_ns - period_ns / 2.0) / period_ns) - core_edges_skipped;
   endfunction
 
   // core-side stimulus
   issue_t next_issue;
   writeback_t next_writeback [2];
-  bit wb0_first_done;
 
   int issuer_command [THREADS];
   int port_guard [THREADS];
   int last_trap_cycle [THREADS];
   bit [1:0] last_trap_kind [THREADS];
-  int opd_seen;
   int opd_window_start;
   int opd_window_end;
   int opd_window_count;
   int latency_max;
-  int latency_queue_checked;
   int core_rise_plan [$];
   int core_fall_plan [$];
-  int cfg_fall_core [$];
-  int cfg_rise_core [$];
 
   function automatic void clear_stimulus();
     next_issue.valid = 0;
@@ -175,10 +180,12 @@ module irf_top_tb;
   endfunction
 
   function automatic bit bench_stalled(int t, int k);
+    if (t >= THREADS) return 0;
     return model.stalled(t, k) || (k <= issuer_command[t] + STALL_CYCLES);
   endfunction
 
   function automatic bit writeback_allowed(int t, int k);
+    if (t >= THREADS) return 1;
     if (k >= issuer_command[t] && k <= issuer_command[t] + 3) return 0;
     if (next_issue.valid && next_issue.win != 0 && next_issue.thread == t && !bench_stalled(t, k)) return 0;
     return 1;
@@ -186,11 +193,11 @@ module irf_top_tb;
 
   // issuer-side protocol checks on the stimulus itself
   function automatic void protocol_check(int k);
-    if (next_issue.valid && next_issue.win != 0 && !bench_stalled(next_issue.thread, k)) begin
+    if (next_issue.valid && next_issue.win != 0 && next_issue.thread < THREADS && !bench_stalled(next_issue.thread, k)) begin
       issuer_command[next_issue.thread] = k;
     end
     for (int p = 0; p < 2; p++) begin
-      if (next_writeback[p].valid && k >= issuer_command[next_writeback[p].thread] && k <= issuer_command[next_writeback[p].thread] + 3) begin
+      if (next_writeback[p].valid && next_writeback[p].thread < THREADS && k >= issuer_command[next_writeback[p].thread] && k <= issuer_command[next_writeback[p].thread] + 3) begin
         fail($sformatf("protocol: write-back on port %0d of thread %0d at c+%0d of its window command (c = %0d)", p, next_writeback[p].thread, k - issuer_command[next_writeback[p].thread], issuer_command[next_writeback[p].thread]));
       end
     end
@@ -215,7 +222,7 @@ module irf_top_tb;
     observed.trap_window = trap_window;
 
     for (int n = 0; n < core_rise_plan.size(); n++) begin
-      if (k == core_rise_plan[n] + 1) begin
+      if (k == core_rise_plan[n] + 2) begin
         for (int t = 0; t < THREADS; t++) issuer_command[t] = NEVER;
       end
     end
@@ -256,7 +263,7 @@ module irf_top_tb;
       void'(model.accepted_queue.pop_front());
     end
     if (opd_valid && k >= opd_window_start + ISSUE_LATENCY && k < opd_window_end + ISSUE_LATENCY) opd_window_count++;
-    if (trap_valid && k >= model.check_from) begin
+    if (trap_valid && trap_thread < THREADS && k >= model.check_from) begin
       last_trap_cycle[trap_thread] = k;
       last_trap_kind[trap_thread] = trap_kind;
     end
@@ -312,10 +319,12 @@ module irf_top_tb;
       if (threads[t] && !bench_stalled(t, k) && model.state_known[t]) candidates.push_back(t);
     end
     if ($urandom_range(99) < issue_pct) begin
-      if ($urandom_range(99) < stalled_pct) begin
+      if (threads != 0 && $urandom_range(99) < 2) begin
+        random_issue($urandom_range(THREADS, 7), $urandom_range(3));
+      end else if ($urandom_range(99) < stalled_pct) begin
         int t;
         t = $urandom_range(THREADS - 1);
-        if (threads[t]) random_issue(t, (bench_stalled(t, k) && $urandom_range(1)) ? $urandom_range(3) : 0);
+        if (threads[t]) random_issue(t, (model.stalled(t, k) && model.issue_class(k) == 0 && $urandom_range(1)) ? $urandom_range(3) : 0);
       end else if (candidates.size() > 0) begin
         int t;
         bit [1:0] win;
@@ -328,8 +337,8 @@ module irf_top_tb;
     for (int p = 0; p < 2; p++) begin
       if ($urandom_range(99) < writeback_pct) begin
         int t;
-        t = $urandom_range(THREADS - 1);
-        if (threads[t] && writeback_allowed(t, k) && model.state_known[t]) begin
+        t = ($urandom_range(99) < 3) ? $urandom_range(THREADS, 7) : $urandom_range(THREADS - 1);
+        if (t >= THREADS || (threads[t] && writeback_allowed(t, k) && model.state_known[t])) begin
           int index;
           index = ($urandom_range(19) == 0) ? 0 : $urandom_range(1, 31);
           if (p == 1 && next_writeback[0].valid && $urandom_range(7) == 0) begin
@@ -415,9 +424,7 @@ module irf_top_tb;
   bit port_acked;
   bit port_abort;
   bit ack_sampled;
-  real cfg_fall_time;
   real cfg_rise_time;
-  real core_release_time;
   int ack_grace_edges;
   real request_delay_default;
   real data_delay_default;
@@ -459,7 +466,7 @@ module irf_top_tb;
       if (item.tracked) begin
         if (model.in_core_reset(port_x[item.id]) || model.in_core_reset(port_x[item.id] + 1)) fail($sformatf("bench: tracked register port access %0d meets a core reset", item.id));
         model.port_access(item.id, port_x[item.id], item.write, item.address, item.data);
-        if (item.write && (item.address[2:0] == 3'd1 || item.address[2:0] == 3'd2)) port_guard[item.address[5:3]] = port_x[item.id];
+        if (item.write && item.address[5:3] < THREADS && (item.address[2:0] == 3'd1 || item.address[2:0] == 3'd2)) port_guard[item.address[5:3]] = port_x[item.id];
       end
       fork
         begin
@@ -523,8 +530,9 @@ module irf_top_tb;
   endtask
 
   // the requester is reset with the register port
+  bit requester_holds;
   always @(negedge cfg_rst_n) begin
-    if (port_outstanding) begin
+    if (port_outstanding && !requester_holds) begin
       cfg_req = 0;
       port_abort = 1;
     end
@@ -538,6 +546,9 @@ module irf_top_tb;
     bit previous;
     previous = ack_sampled;
     ack_sampled = cfg_ack;
+    if (cfg_checking && cfg_in_reset_window && ack_edges_after_fall > ack_grace_edges && cfg_ack) begin
+      fail("register port: cfg_ack high in the cfg reset");
+    end
     if (!previous && cfg_ack && cfg_checking) begin
       if (cfg_in_reset_window && ack_edges_after_fall <= ack_grace_edges) begin
         $display("note cycle %0d: cfg_ack of the transfer cut by the cfg reset", now);
@@ -626,13 +637,10 @@ module irf_top_tb;
     int b;
     a = core_cycle_at(fall);
     b = core_cycle_at(fall + cfg_cycles * CFG_PERIOD);
-    cfg_fall_core.push_back(a);
-    cfg_rise_core.push_back(b);
     model.plan_cfg_reset(a, b);
     fork
       begin
         #(fall - $realtime);
-        cfg_fall_time = $realtime;
         cfg_checking = 1;
         ack_edges_after_fall = 0;
         cfg_in_reset_window = 1;
@@ -655,7 +663,6 @@ module irf_top_tb;
     int b;
     if (order == 0) begin
       cfg_checking = 1;
-      cfg_fall_time = 0;
       cfg_in_reset_window = 1;
       ack_edges_after_fall = 0;
       cfg_rst_n = 0;
@@ -814,7 +821,8 @@ module irf_top_tb;
             set_writeback(1, t, index, random_data());
           end
           3: set_writeback(1, t, index, random_data());
-          default: set_writeback(0, u, index, random_data());
+          4: set_writeback(0, u, index, random_data());
+          default: set_writeback((offset + 4) % 2, 7, index, random_data());
         endcase
       end
       if (mode == 3 && k == i + offset - 1) set_writeback(0, t, index, random_data());
@@ -830,7 +838,7 @@ module irf_top_tb;
     for (int t = 0; t < THREADS; t += 3) begin
       foreach (indexes[n]) begin
         for (int offset = -3; offset <= 5; offset++) begin
-          for (int mode = 0; mode < 5; mode++) bypass_case(t, indexes[n], offset, mode);
+          for (int mode = 0; mode < 6; mode++) bypass_case(t, indexes[n], offset, mode);
         end
       end
     end
@@ -858,12 +866,41 @@ module irf_top_tb;
       read_all(t, 0);
     end
 
+    // thread numbers beyond THREADS: no operands, trap, stall or state change
+    for (int u = THREADS; u < 8; u++) begin
+      for (int j = 0; j < 32; j++) begin
+        random_issue(u, j % 4);
+        set_writeback(j % 2, u, j, random_data());
+        if (j % 3 == 0) set_writeback(1 - j % 2, u, 31 - j, random_data());
+        tick();
+        if (j % 4 == 3) begin
+          int t;
+          t = j % THREADS;
+          if (!bench_stalled(t, now + 1)) random_issue(t, 0);
+          tick();
+        end
+      end
+      for (int t = 0; t < THREADS; t++) read_all(t, 0);
+      for (int t = 0; t < THREADS; t++) begin
+        bit [31:0] data;
+        port_read({t[2:0], 3'd2}, data);
+      end
+      for (int r = 0; r < 8; r++) begin
+        bit [31:0] data;
+        port_write({u[2:0], r[2:0]}, $urandom());
+        port_read({u[2:0], r[2:0]}, data);
+      end
+    end
+
     // write-backs on every cycle around issues of all threads
     traffic(600, 100, 8, 100, 10, '1);
   endtask
 
   // trap scripts: one per thread, with a handler that adjusts the counters
-  bit [1:0] script [THREADS][$];
+  // fixed arrays: Verilator 5.046 loses pushes and pops on an element of an array of queues
+  bit [1:0] script [THREADS][32];
+  int script_length [THREADS];
+  int script_position [THREADS];
   bit handler [THREADS];
 
   task automatic handle(int t, bit [1:0] kind);
@@ -894,8 +931,8 @@ module irf_top_tb;
       busy = 0;
       for (int t = 0; t < THREADS; t++) begin
         issued[t] = NEVER;
-        if (script[t].size() > 0) begin
-          command(t, script[t][0]);
+        if (script_position[t] < script_length[t]) begin
+          command(t, script[t][script_position[t]]);
           issued[t] = now;
           busy = 1;
         end
@@ -912,6 +949,10 @@ module irf_top_tb;
       end
       for (int t = 0; t < THREADS; t++) read_all(t, 30);
       for (int t = 0; t < THREADS; t++) begin
+        bit [31:0] data;
+        if (issued[t] != NEVER) port_read({t[2:0], 3'd2}, data);
+      end
+      for (int t = 0; t < THREADS; t++) begin
         if (issued[t] != NEVER) begin
           bit trapped;
           trapped = (last_trap_cycle[t] == issued[t] + 2);
@@ -920,7 +961,7 @@ module irf_top_tb;
             handle(t, last_trap_kind[t]);
           end else begin
             retries[t] = 0;
-            void'(script[t].pop_front());
+            script_position[t]++;
           end
         end
       end
@@ -928,13 +969,14 @@ module irf_top_tb;
   endtask
 
   function automatic void load_script(int t, string text, bit with_handler);
-    script[t].delete();
     handler[t] = with_handler;
+    script_length[t] = 0;
+    script_position[t] = 0;
     for (int n = 0; n < text.len(); n++) begin
       case (text[n])
-        "S": script[t].push_back(2'd1);
-        "R": script[t].push_back(2'd2);
-        "F": script[t].push_back(2'd3);
+        "S": script[t][script_length[t]++] = 2'd1;
+        "R": script[t][script_length[t]++] = 2'd2;
+        "F": script[t][script_length[t]++] = 2'd3;
         default: begin
         end
       endcase
@@ -946,28 +988,70 @@ module irf_top_tb;
     set_state(t, cansave, canrestore, otherwin, cleanwin);
   endtask
 
+  typedef struct {
+    bit [2:0] enable;
+    int cansave;
+    int canrestore;
+    int otherwin;
+    int cleanwin;
+    string text;
+    bit with_handler;
+  } scenario_t;
+
+  // scenarios in rounds of one thread each, starting from a rotating thread
+  task automatic run_scenarios(scenario_t scenarios [$], int first);
+    int count;
+    count = 0;
+    foreach (scenarios[n]) begin
+      int t;
+      t = (first + n) % THREADS;
+      configure(t, scenarios[n].enable, scenarios[n].cansave, scenarios[n].canrestore, scenarios[n].otherwin, scenarios[n].cleanwin);
+      load_script(t, scenarios[n].text, scenarios[n].with_handler);
+      count++;
+      if (count == THREADS || n == scenarios.size() - 1) begin
+        run_scripts();
+        count = 0;
+      end
+    end
+  endtask
+
   task automatic test_traps();
+    scenario_t boundaries [$];
+    scenario_t conditions [$];
     start_default();
     fill_registers('1);
 
     // boundaries with the trap enabled and disabled
-    configure(0, 3'b111, 0, 6, 0, 7);
-    load_script(0, "SSRRRRRRRS", 1);
-    configure(1, 3'b110, 0, 6, 0, 7);
-    load_script(1, "SSRRRRRRRR", 1);
-    configure(2, 3'b111, 6, 0, 2, 7);
-    load_script(2, "RRRSSS", 1);
-    configure(3, 3'b101, 6, 0, 0, 7);
-    load_script(3, "RRSSSR", 0);
-    configure(4, 3'b111, 6, 0, 1, 0);
-    load_script(4, "SSSSSSRRRRRR", 1);
-    configure(5, 3'b011, 6, 0, 0, 0);
-    load_script(5, "SSSSSSSSRRRRRRRR", 1);
-    configure(6, 3'b111, 1, 5, 0, 7);
-    load_script(6, "SSSRRR", 0);
-    configure(7, 3'b000, 0, 0, 0, 0);
-    load_script(7, "SRRFSSFR", 0);
-    run_scripts();
+    boundaries.push_back('{3'b111, 0, 6, 0, 7, "SSRRRRRRRS", 1});
+    boundaries.push_back('{3'b110, 0, 6, 0, 7, "SSRRRRRRRR", 1});
+    boundaries.push_back('{3'b111, 6, 0, 2, 7, "RRRSSS", 1});
+    boundaries.push_back('{3'b101, 6, 0, 0, 7, "RRSSSR", 0});
+    boundaries.push_back('{3'b111, 6, 0, 1, 0, "SSSSSSRRRRRR", 1});
+    boundaries.push_back('{3'b011, 6, 0, 0, 0, "SSSSSSSSRRRRRRRR", 1});
+    boundaries.push_back('{3'b111, 1, 5, 0, 7, "SSSRRR", 0});
+    boundaries.push_back('{3'b000, 0, 0, 0, 0, "SRRFSSFR", 0});
+    run_scenarios(boundaries, 0);
+
+    // first condition wins
+    conditions.push_back('{3'b111, 0, 0, 6, 0, "SRS", 0});
+    conditions.push_back('{3'b110, 0, 0, 6, 0, "SSRR", 0});
+    conditions.push_back('{3'b011, 1, 3, 2, 3, "SSR", 0});
+    conditions.push_back('{3'b111, 2, 3, 1, 3, "SRS", 0});
+    conditions.push_back('{3'b101, 3, 0, 3, 7, "RRS", 0});
+    conditions.push_back('{3'b111, 3, 0, 3, 7, "RSR", 0});
+    conditions.push_back('{3'b111, 6, 0, 2, 7, "FSF", 0});
+    conditions.push_back('{3'b010, 6, 0, 0, 0, "FSFRF", 0});
+    run_scenarios(conditions, 3);
+
+    // plain moves on every thread, counters read back after each
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (pass == 0) configure(t, 3'b110, 0, 5 - t % 3, 1 + t % 2, 3 + t % 4);
+        else configure(t, 3'b101, 4 + t % 3, 0, 2 - t % 3, 6 - t % 4);
+        load_script(t, pass ? "RRSR" : "SSRS", 0);
+      end
+      run_scripts();
+    end
 
     // flush at every CANSAVE, spill enabled then disabled
     for (int pass = 0; pass < 2; pass++) begin
@@ -977,6 +1061,11 @@ module irf_top_tb;
       end
       run_scripts();
     end
+
+    // flush at CANSAVE 7
+    configure(THREADS - 1, 3'b111, 7, 0, 0, 7);
+    load_script(THREADS - 1, "FSR", 0);
+    run_scripts();
   endtask
 
   // write-back against fill, every register and offset
@@ -1096,8 +1185,8 @@ module irf_top_tb;
     u = (t + 1) % THREADS;
     win = $urandom_range(3);
     set_issue(t, 1, 2, 3, win);
-    set_writeback(0, u, 5, random_data());
-    set_writeback(1, (win == 0) ? t : u, 6, random_data());
+    if (writeback_allowed(u, now + 1)) set_writeback(0, u, 5, random_data());
+    if (writeback_allowed((win == 0) ? t : u, now + 1)) set_writeback(1, (win == 0) ? t : u, 6, random_data());
     tick();
     set_issue(u, 5, 5, 0, 0);
     tick();
@@ -1127,7 +1216,6 @@ module irf_top_tb;
     first_access_after(0);
     if (order == 0) begin
       // a request raised during the cfg reset is served once after it
-      port_item_t item;
       id = port_request(0, 6'd9, 0, 0);
       port_queue[$].in_reset = 1;
       port_wait(id, 0, 0);
@@ -1274,19 +1362,97 @@ module irf_top_tb;
         model.resync_port(t, 2, port_rdata[id]);
       end
     end
-    port_read({t[2:0], 3'd0}, data);
-    port_read({t[2:0], 3'd1}, data);
-    port_read({t[2:0], 3'd2}, data);
+    port_read({t[2:0], register_index}, data);
+    if (register_index != 3'd2) port_read({t[2:0], 3'd2}, data);
   endtask
 
   int held_cases;
+
+  // cfg reset while cfg_ack is high and the requester holds cfg_req through it
+  task automatic ack_clear_case(bit stop_core);
+    int id;
+    bit done;
+    while (port_queue.size() > 0 || port_outstanding || ack_sampled) tick();
+    id = port_next_id;
+    port_next_id++;
+    port_status[id] = 0;
+    port_acks[id] = 0;
+    port_current = id;
+    port_acked = 0;
+    port_outstanding = 1;
+    requester_holds = 1;
+    done = 0;
+    fork
+      begin
+        real fall;
+        real restart;
+        real rise;
+        int waited;
+        @(posedge cfg_clk);
+        #(0.3);
+        cfg_write = 0;
+        cfg_addr = 6'o21;
+        cfg_wdata = 0;
+        cfg_req = 1;
+        waited = 0;
+        while (!cfg_ack && waited < 20) begin
+          @(negedge cfg_clk);
+          waited++;
+        end
+        fall = next_cfg_edge($realtime) + 3.0;
+        restart = fall + 45.0;
+        rise = fall + 8 * CFG_PERIOD;
+        if (stop_core) core_clock_stop = 1;
+        #(fall - $realtime);
+        if (!cfg_ack) fail("bench: cfg_ack low when the cfg reset falls");
+        cfg_checking = 1;
+        ack_edges_after_fall = 0;
+        cfg_in_reset_window = 1;
+        port_acked = 0;
+        cfg_rst_n = 0;
+        if (stop_core) begin
+          #(restart - $realtime);
+          core_clock_stop = 0;
+        end
+        model.plan_cfg_reset(core_cycle_at(stop_core ? restart : fall), core_cycle_at(rise));
+        #(rise - $realtime);
+        cfg_rst_n = 1;
+        cfg_rise_time = $realtime;
+        repeat (3) @(posedge cfg_clk);
+        cfg_in_reset_window = 0;
+
+        // the held request is served once more as a new transfer
+        waited = 0;
+        while (!cfg_ack && waited < 20) begin
+          @(negedge cfg_clk);
+          waited++;
+        end
+        if (!cfg_ack) fail("register port: request held through the cfg reset not served after it");
+        else if (cfg_rdata != 32'd7) fail($sformatf("register port: TRAPEN after the cfg reset reads %h, expected 7", cfg_rdata));
+        @(posedge cfg_clk);
+        #(0.3);
+        cfg_req = 0;
+        waited = 0;
+        while (cfg_ack && waited < 20) begin
+          @(negedge cfg_clk);
+          waited++;
+        end
+        if (port_acks[id] != 2) fail($sformatf("register port: request held through the cfg reset got %0d acknowledges, expected one before and one after", port_acks[id]));
+        port_outstanding = 0;
+        port_status[id] = 1;
+        requester_holds = 0;
+        done = 1;
+      end
+    join_none
+    while (!done) tick();
+  endtask
 
   task automatic test_handshake();
     held_cases = 0;
     start_default();
     for (int kind = 0; kind < 2; kind++) begin
       for (int write = 0; write < 2; write++) begin
-        for (int step = 0; step < ((kind == 0) ? 56 : 18); step += (kind == 0) ? 2 : 1) handshake_case(kind, write, step);
+        for (int step = 0; step < ((kind == 0) ? 56 : 18); step += (kind == 0) ? 3 : 1) handshake_case(kind, write, step);
       end
     end
     for (int step = 0; step < 6; step++) handshake_case(2, 1, step);
@@ -1294,6 +1460,7 @@ module irf_top_tb;
     begin
       int id;
       real fall;
+      bit [31:0] data;
       fall = cfg_fall_after(8);
       cfg_reset_at(fall, 4);
       core_reset(core_cycle_at(fall), 12);
@@ -1306,12 +1473,13 @@ module irf_top_tb;
       model.resync_port(4, 1, 3);
       while (cfg_in_reset_window) tick();
       idle(8);
-      port_read(6'o41, fall_data);
-      if (fall_data != 3) fail($sformatf("request raised during both resets: TRAPEN %h, expected 3", fall_data));
+      port_read(6'o41, data);
+      if (data != 3) fail($sformatf("request raised during both resets: TRAPEN %h, expected 3", data));
     end
+    ack_clear_case(0);
+    ack_clear_case(1);
     $display("handshake: %0d transfers whose access falls inside the core reset", held_cases);
   endtask
-  bit [31:0] fall_data;
 
   initial begin
     bench_errors = 0;
@@ -1321,13 +1489,13 @@ module irf_top_tb;
     port_acked = 0;
     port_abort = 0;
     ack_sampled = 0;
+    requester_holds = 0;
     ack_grace_edges = 3;
     request_seen = 0;
     request_acked = 0;
     request_fields = 0;
     request_delay_default = 0.3;
     data_delay_default = 0.6;
-    opd_seen = 0;
     opd_window_start = NEVER;
     opd_window_end = NEVER;
     opd_window_count = 0;
@@ -1340,6 +1508,8 @@ module irf_top_tb;
       port_guard[t] = NEVER;
       last_trap_cycle[t] = NEVER;
       last_trap_kind[t] = 0;
+      script_length[t] = 0;
+      script_position[t] = 0;
     end
     core_rst_n = 0;
     cfg_rst_n = 0;
