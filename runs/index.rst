@@ -68,3 +68,23 @@ runs use stand-in views of the partition unless the row says otherwise.
      - not run
      - not measured
      - r05-top-clock-tree
+   * - r06
+     - irf_part
+     - GDS and views
+     - -16.0 flow (scan_en); sign-off slack passes in both modes at SS and FF
+     - -371.6 flow (scan_en)
+     - +6.3 flow
+     - 0
+     - 0 router, sign-off drc passes
+     - 3,312
+     - r06-partition-route
+   * - r08
+     - irf_top, 7 threads, real partition views
+     - clock tree
+     - -309.7 flow (scan_en), -3.45 func mode
+     - -82,863 flow, -3.45 func mode
+     - +10.0
+     - not run
+     - not run
+     - not measured
+     - r08-top-real-views
