@@ -5,8 +5,8 @@ Ports of irf_top
 ----------------
 
 ``irf_top`` has valid-qualified pipeline buses on ``core_clk`` and a register
-port on ``cfg_clk``. The tables list the ports for THREADS = 8, with N = 4 x
-THREADS + 3 = 35 scan chains. The budget is the part of the clock period used
+port on ``cfg_clk``. The tables list the ports for THREADS = 7, with N = 4 x
+THREADS + 3 = 31 scan chains. The budget is the part of the clock period used
 outside the pin, counted from the mean clock arrival at the top's registers.
 It applies in ``func``. In ``shift`` each port has 50% of the 10 ns period.
 

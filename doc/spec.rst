@@ -562,6 +562,10 @@ Cycles around the cfg reset
 Cycles count ``cfg_clk`` cycles. The pin falls during cycle a and rises during
 cycle b, and r is the cycle at whose end ``req_q`` first samples a request.
 The ``cfg_clk`` copy of the reset is active from a+2 (a+3) to b+1 (b+2).
+The ``cfg_clk`` side needs only ``cfg_clk``, so ``cfg_ack`` is 0 from a+3
+(a+4) while ``core_clk`` is stopped too. The core side is cleared only while
+``core_clk`` runs, and both clocks must run for the minimum length of the
+reset for the rules below to hold.
 
 .. list-table::
    :header-rows: 1
@@ -847,6 +851,6 @@ was moving keep their contents through a core reset. The outs, ins and locals
 do not, because the reset returns ``bank_sel`` to 0. Their contents after a
 core reset are not specified, and neither are
 registers filled from backing-store rows that have not been written since
-reset. If a thread has a write-back at the pins in cycles c to c+3 of its
+power-up. If a thread has a write-back at the pins in cycles c to c+3 of its
 window command, the operands of that command and the contents of the thread's
 window are not specified.

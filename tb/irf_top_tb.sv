@@ -648,7 +648,7 @@ module irf_top_tb;
         #(cfg_cycles * CFG_PERIOD);
         cfg_rst_n = 1;
         cfg_rise_time = $realtime;
-        repeat (3) @(posedge cfg_clk);
+        repeat (4) @(posedge cfg_clk);
         cfg_in_reset_window = 0;
       end
     join_none
@@ -673,7 +673,7 @@ module irf_top_tb;
           #(cfg_cycles * CFG_PERIOD);
           cfg_rst_n = 1;
           cfg_rise_time = $realtime;
-          repeat (3) @(posedge cfg_clk);
+          repeat (4) @(posedge cfg_clk);
           cfg_in_reset_window = 0;
         end
       join_none
@@ -1368,8 +1368,9 @@ module irf_top_tb;
 
   int held_cases;
 
-  // cfg reset while cfg_ack is high and the requester holds cfg_req through it
-  task automatic ack_clear_case(bit stop_core);
+  // cfg reset while cfg_ack is high and the requester holds cfg_req through it, with the
+  // core clock running (0), stopped in the first part of the reset (1) or through all of it (2)
+  task automatic ack_clear_case(int stop_core);
     int id;
     bit done;
     while (port_queue.size() > 0 || port_outstanding || ack_sampled) tick();
@@ -1400,9 +1401,9 @@ module irf_top_tb;
           waited++;
         end
         fall = next_cfg_edge($realtime) + 3.0;
-        restart = fall + 45.0;
+        restart = (stop_core == 2) ? fall + 14 * CFG_PERIOD : fall + 45.0;
         rise = fall + 8 * CFG_PERIOD;
-        if (stop_core) core_clock_stop = 1;
+        if (stop_core != 0) core_clock_stop = 1;
         #(fall - $realtime);
         if (!cfg_ack) fail("bench: cfg_ack low when the cfg reset falls");
         cfg_checking = 1;
@@ -1410,38 +1411,53 @@ module irf_top_tb;
         cfg_in_reset_window = 1;
         port_acked = 0;
         cfg_rst_n = 0;
-        if (stop_core) begin
+        if (stop_core == 1) begin
           #(restart - $realtime);
           core_clock_stop = 0;
         end
-        model.plan_cfg_reset(core_cycle_at(stop_core ? restart : fall), core_cycle_at(rise));
+        if (stop_core != 2) model.plan_cfg_reset(core_cycle_at(stop_core ? restart : fall), core_cycle_at(rise));
         #(rise - $realtime);
         cfg_rst_n = 1;
         cfg_rise_time = $realtime;
-        repeat (3) @(posedge cfg_clk);
+        repeat (4) @(posedge cfg_clk);
         cfg_in_reset_window = 0;
 
-        // the held request is served once more as a new transfer
-        waited = 0;
-        while (!cfg_ack && waited < 20) begin
-          @(negedge cfg_clk);
-          waited++;
+        // the core side never saw this reset, so only the cfg_clk side is checked
+        if (stop_core == 2) begin
+          #(restart - $realtime);
+          core_clock_stop = 0;
+          for (int t = 0; t < THREADS; t++) model.port_known[t] = 0;
+          @(posedge cfg_clk);
+          #(0.3);
+          cfg_req = 0;
+          repeat (8) @(posedge cfg_clk);
+          port_outstanding = 0;
+          port_status[id] = 1;
+          requester_holds = 0;
+          done = 1;
+        end else begin
+          // the held request is served once more as a new transfer
+          waited = 0;
+          while (!cfg_ack && waited < 20) begin
+            @(negedge cfg_clk);
+            waited++;
+          end
+          if (!cfg_ack) fail("register port: request held through the cfg reset not served after it");
+          else if (cfg_rdata != 32'd7) fail($sformatf("register port: TRAPEN after the cfg reset reads %h, expected 7", cfg_rdata));
+          @(posedge cfg_clk);
+          #(0.3);
+          cfg_req = 0;
+          waited = 0;
+          while (cfg_ack && waited < 20) begin
+            @(negedge cfg_clk);
+            waited++;
+          end
+          if (port_acks[id] != 2) fail($sformatf("register port: request held through the cfg reset got %0d acknowledges, expected one before and one after", port_acks[id]));
+          port_outstanding = 0;
+          port_status[id] = 1;
+          requester_holds = 0;
+          done = 1;
         end
-        if (!cfg_ack) fail("register port: request held through the cfg reset not served after it");
-        else if (cfg_rdata != 32'd7) fail($sformatf("register port: TRAPEN after the cfg reset reads %h, expected 7", cfg_rdata));
-        @(posedge cfg_clk);
-        #(0.3);
-        cfg_req = 0;
-        waited = 0;
-        while (cfg_ack && waited < 20) begin
-          @(negedge cfg_clk);
-          waited++;
-        end
-        if (port_acks[id] != 2) fail($sformatf("register port: request held through the cfg reset got %0d acknowledges, expected one before and one after", port_acks[id]));
-        port_outstanding = 0;
-        port_status[id] = 1;
-        requester_holds = 0;
-        done = 1;
       end
     join_none
     while (!done) tick();
@@ -1478,6 +1494,7 @@ module irf_top_tb;
     end
     ack_clear_case(0);
     ack_clear_case(1);
+    ack_clear_case(2);
     $display("handshake: %0d transfers whose access falls inside the core reset", held_cases);
   endtask
 
