@@ -410,3 +410,31 @@ proc scan_hops_on_leaf {scan_pattern} {
   utl::info FLW 955 "scan hops: $same of $total on a shared leaf net"
   return [list $same $total]
 }
+
+# After a restitch the last flop of a chain drives its scan output straight, often with
+# functional loads on the same net. Each output of the chains gets a buffer of its own,
+# set beside its pin; the next detailed_placement legalizes it.
+proc scan_port_buffers {out_bus first chains master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 957 "scan port buffers: no master $master_name"
+  }
+  for {set index $first} {$index < $first + $chains} {incr index} {
+    set output [$block findBTerm "$out_bus\[$index\]"]
+    if {$output eq "NULL"} {
+      utl::error FLW 958 "scan port buffers: no port $out_bus\[$index\]"
+    }
+    set net [$output getNet]
+    $output disconnect
+    set port_net [odb::dbNet_create $block "${out_bus}_${index}_port"]
+    $output connect $port_net
+    set buffer [odb::dbInst_create $block $master "${out_bus}_${index}_port_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$output getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {max([[$block getCoreArea] yMin], [$box yMin])}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 959 "scan port buffer on $out_bus\[$index\]"
+  }
+}

@@ -61,8 +61,15 @@ export POST_CTS_TCL = $(IRF_FLOW)/irf_part/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # dummy loads took 315 cells for no gain in skew (35 ps either way)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold 6.3 ps at FF with a margin of 10 (r06), and flat timing reads a
+# block's hold some ps worse than alone, so the margin is 15.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# The flow's estimate read scan hops under 0.32 ns where sign-off's extraction read up
+# to 0.341 ns (r06), so slew and capacitance are repaired with margin.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

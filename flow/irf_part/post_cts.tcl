@@ -13,6 +13,7 @@ scan_hops_on_leaf SDFH*
 scan_restitch SDFH* core_clk scan_in scan_out 4 {*sync*stage0* *sync*first*}
 scan_verify SDFH* scan_in scan_out 4
 scan_hops_on_leaf SDFH*
+scan_port_buffers scan_out 0 4 BUFx4_ASAP7_75t_R
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -20,6 +21,8 @@ set_wire_rc -clock -layer M5
 source $::env(IRF_SDC)
 estimate_parasitics -placement
 set before [llength [[ord::get_db_block] getInsts]]
+# the new hops change the scan nets' loads, so slew and capacitance are repaired first
+repair_design_helper
 repair_timing_helper
 utl::info FLW 956 "timing repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
 detailed_placement
