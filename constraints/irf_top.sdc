@@ -91,8 +91,14 @@ for {set chain 0} {$chain <= $cfg_chain} {incr chain} {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# scan_en on core_clk, which has nearly all of its registers
-set_input_delay {*}$core_outside -max $core_half [get_ports scan_en]
+# scan_en on core_clk, which has nearly all of its registers. It changes only between
+# shift and capture under the 10 ns shift clock, and sign-off holds it by case analysis
+# in each mode. The flow leaves it free against the 1.25 ns clock so that shift hops get
+# hold repair; a setup budget of half that clock would only make repair chase a path
+# that never runs at it, so the flow gives it no input delay, and the path from the pin
+# to the partitions' enable pins counts against their own budget alone.
+set scan_en_budget [expr {$signoff ? $core_half : 0}]
+set_input_delay {*}$core_outside -max $scan_en_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # asynchronous resets

@@ -86,3 +86,38 @@ irf_top-ci-synth: irf_top-synth
 irf_top-ci-place: irf_top-place-report
 	FLOORPLAN_DB=$(IRF_TOP_RESULTS)/3_place.odb FLOORPLAN_LEVEL=irf_top FLOORPLAN_CONFIG=$(IRF_TOP_CONFIG) \
 	  openroad -exit -no_init $(IRF_TOP_ROOT)/checks/floorplan.tcl
+
+# after the tree: report, global route, detailed route, final and GDS
+IRF_TOP_ROUTE_CORES := 10
+IRF_TOP_PART_GDS := $(IRF_TOP_ROOT)/build/irf_part/results/asap7/irf_part/base/6_final.gds
+.PHONY: irf_top-cts-report irf_top-grt irf_top-route irf_top-final
+
+irf_top-cts-report: irf_top-cts
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/cts_report $(IRF_TOP_WORK)/cts_report.log \
+	  -i $(IRF_TOP_STAMPS)/cts $(IRF_TOP_SCRIPTS)/report_stage.tcl \
+	  -o $(IRF_TOP_WORK)/cts_report.txt \
+	  -- $(IRF_TOP_ORFS) IRF_STAGE=4_cts IRF_REPORT=$(IRF_TOP_WORK)/cts_report.txt RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=4_9_report run
+	cat $(IRF_TOP_WORK)/cts_report.txt
+
+irf_top-grt: irf_top-cts-report
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/grt $(IRF_TOP_WORK)/grt.log \
+	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/cts \
+	  -o $(IRF_TOP_RESULTS)/5_1_grt.odb \
+	  -- $(IRF_TOP_ORFS) do-5_1_grt
+
+irf_top-route: irf_top-grt
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/route $(IRF_TOP_WORK)/route.log \
+	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/grt \
+	  -o $(IRF_TOP_RESULTS)/5_route.odb \
+	  -- $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+irf_top-final: irf_top-route
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/final $(IRF_TOP_WORK)/final.log \
+	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/route $(IRF_TOP_SCRIPTS)/pre_final.tcl $(IRF_TOP_PART_GDS) \
+	  -o $(IRF_TOP_RESULTS)/6_final.odb $(IRF_TOP_RESULTS)/6_final.gds $(IRF_TOP_RESULTS)/6_final.spef \
+	  -- $(IRF_TOP_ORFS) do-finish do-gds
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/final_report $(IRF_TOP_WORK)/final_report.log \
+	  -i $(IRF_TOP_STAMPS)/final $(IRF_TOP_SCRIPTS)/report_stage.tcl \
+	  -o $(IRF_TOP_WORK)/final_report.txt $(IRF_TOP_WORK)/final.png \
+	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/final_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/final.png RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=6_9_report run
+	cat $(IRF_TOP_WORK)/final_report.txt

@@ -1,6 +1,5 @@
-# every level from a clean checkout, then the sign-off command on each
-# The top is built only to its clock tree so far, so its run fails on every
-# check that needs the routed layout; signoff/pending lists those misses.
+# every level from a clean checkout to GDS, then the sign-off command on each and the
+# project's own checks; signoff/pending lists every miss
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-part signoff-top
@@ -12,5 +11,5 @@ signoff:
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 --out $(SIGNOFF_OUT)/irf_part
 
-signoff-top: irf_part-abstract irf_top-cts
+signoff-top: irf_part-abstract irf_top-final
 	signoff run signoff/irf_top.toml -j 8 --out $(SIGNOFF_OUT)/irf_top

@@ -117,11 +117,36 @@ proc clock_prune_unloaded {} {
   return $removed
 }
 
-# register tree nets driven by a buffer: {net arrival x y}
+# clock nets below a clock gate, through buffers
+proc clock_gated_nets {} {
+  set gated {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $gated $net]} continue
+    dict set gated $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $gated
+}
+
+# register tree nets driven by a buffer: {net arrival x y}. A gated net is no tap, since
+# a sink moved onto it would be gated too.
 proc clock_taps {clock corner} {
   set taps {}
+  set gated [clock_gated_nets]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $gated $net]} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

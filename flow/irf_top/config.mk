@@ -40,14 +40,16 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # tracks: 8.208 um channels (19 steps, within the 12 um limit), and 6.912 um end
 # margins for the halo, the edge pins' buffers and the partitions' vertical scan wires.
 # The south strip holds eight rows for the south port buffers under their pins. The
-# north strip is sized from its cells at 45% after 25% of growth. The spine needs one
-# track a horizontal bus on M4 and M6 at a routing share of 50%.
+# north strip is sized from its cells at 20% after 25% of growth: its bypass selects
+# and history fan-in need horizontal tracks more than area, and at 45% (6.48 um) global
+# routing overflowed along the whole strip and spilled over the north partitions (r09).
+# The spine needs one track a horizontal bus on M4 and M6 at a routing share of 50%.
 export IRF_PARTITION_GAP = 8.208
 export IRF_END_MARGIN = 6.912
 export IRF_SOUTH_STRIP = 2.16
 export IRF_ASPECT = 2.0
 export IRF_SPINE_ROUTING = 50
-export IRF_STRIP_UTILIZATION = 45
+export IRF_STRIP_UTILIZATION = 20
 export IRF_GROWTH = 1.25
 export IRF_NORTH_UNITS = u_writeback u_bypass u_issue/stage[234]_*
 export IRF_WEST_UNITS = u_wsu u_cfg_port u_cfg_reset_core_sync u_cfg_reset_cfg_sync
@@ -80,6 +82,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# The top's registers are brought to the partitions' registers after the tree: their
+# pin arrival plus the latest clock tree path of the partition's slow view.
+export IRF_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(IRF_FLOW)/irf_top/clock_tree.tcl
 export POST_CTS_TCL = $(IRF_FLOW)/irf_top/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -89,3 +94,12 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# final: the partitions' GDS is merged; its register-file macros have no layout
+export ADDITIONAL_GDS = $(IRF_ROOT)/build/irf_part/results/asap7/irf_part/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export PRE_FINAL_REPORT_TCL = $(IRF_FLOW)/irf_top/pre_final.tcl
+# The drop of the top's mesh from its bumps is the sign-off run's (ir); the flow's own
+# analysis, fed over all top straps, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -31,15 +31,103 @@ report_worst_slack -min
 # arrival leaves its registers at the plain registers' mean.
 # The helper takes gates by master, so the register port's cfg_clk gates become ICGx2
 # first and stay where they are.
+# mean latency of the register clock pins below a net, through buffers and clock gates,
+# or empty without one
+proc clock_registers_mean {net clock corner} {
+  set values {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set arrival [clock_pin_arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] $clock $corner]
+        if {$arrival ne ""} {
+          lappend values $arrival
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [clock_mean $values]
+}
+
+# Gates with no core_clk register below them (the register port's) are left out as well.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0] rise]
-  if {![dict exists $times core_clk]} {
+  if {![dict exists $times core_clk] || [clock_registers_mean [[$inst findITerm GCLK] getNet] core_clk slow] eq ""} {
+    utl::info FLW 988 "clock balance: [$inst getName] stays out of the gate balance"
     $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
   }
 }
 clock_gates_rebalance core_clk ICGx1* ICGx4_ASAP7_75t_L slow 120.0
 report_clock_skew
+
+# The tree builder buffers each tap of the top's registers on its own, so a small tap
+# arrives up to 100 ps before a large one, and all of them before the partitions'
+# registers. Each tap gets delay buffers in front until the registers below it, gated
+# ones included, reach the partition pins' mean plus the latest clock tree path in the
+# partition's slow view.
+set library [read [set channel [open $::env(IRF_PART_SLOW_LIB)]]]
+close $channel
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $library -> inside]} {
+  utl::error FLW 985 "clock balance: no max_clock_tree_path in $::env(IRF_PART_SLOW_LIB)"
+}
+set target [expr {[clock_mean $arrivals] + $inside}]
+set tap_master [[ord::get_db] findMaster $::env(IRF_TAP_BUFFER)]
+utl::info FLW 987 "clock balance: [clock_prune_unloaded] tap buffers without registers removed"
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(spine|north)_[0-9]+$|^clock_slot$} [$inst getName]]} continue
+  if {[llength [[[$inst findITerm Y] getNet] getITerms]] > 1} {
+    lappend taps $inst
+  }
+}
+foreach round {1 2 3 4 5 6 7 8 9 10} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set added 0
+  foreach tap $taps {
+    set mean [clock_registers_mean [[$tap findITerm Y] getNet] core_clk slow]
+    if {$mean eq "" || $target - $mean < 8.0} continue
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    set name "[$tap getName]_delay_$round"
+    set delay [odb::dbInst_create $block $tap_master $name]
+    set delayed [odb::dbNet_create $block "${name}_clock"]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    lassign [$tap getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  if {!$added} break
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach tap $taps {
+  utl::info FLW 986 [format "clock balance: %s registers at %.1f ps against %.1f ps" [$tap getName] \
+    [clock_registers_mean [[$tap findITerm Y] getNet] core_clk slow] $target]
+}
+
 
 # setup and hold repair on the propagated tree
 set before [llength [$block getInsts]]
