@@ -10,10 +10,10 @@ CHECKS_PART_DB = $(call checks_newest,$(CHECKS_PART_RESULTS),$(CHECKS_LATE_STAGE
 CHECKS_TOP_DB = $(call checks_newest,$(CHECKS_TOP_RESULTS),3_place.odb $(CHECKS_LATE_STAGES))
 CHECKS_TOP_SCAN_DB = $(call checks_newest,$(CHECKS_TOP_RESULTS),$(CHECKS_LATE_STAGES))
 
-.PHONY: checks check-vt check-vt-part check-vt-top check-scan-part check-scan-top check-xprop
-.PHONY: checks-bad check-vt-bad check-scan-bad check-xprop-bad
+.PHONY: checks check-vt check-vt-part check-vt-top check-scan-part check-scan-top check-xprop check-ir-split check-flat
+.PHONY: checks-bad check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad
 
-checks: check-vt check-scan-part check-scan-top check-xprop
+checks: check-vt check-scan-part check-scan-top check-xprop check-ir-split check-flat
 
 check-vt: check-vt-part check-vt-top
 
@@ -36,8 +36,16 @@ check-scan-top:
 check-xprop:
 	checks/xprop
 
+# drops of both sign-off runs against the shares and the total per rail
+check-ir-split:
+	checks/ir_split
+
+# both levels' final netlists and parasitics in one sta session a corner and mode
+check-flat:
+	checks/flat_timing
+
 # each check once on a bad input, where it must fail
-checks-bad: check-vt-bad check-scan-bad check-xprop-bad
+checks-bad: check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad
 
 check-vt-bad:
 	@mkdir -p $(CHECKS_OUT)
@@ -55,3 +63,13 @@ check-scan-bad:
 check-xprop-bad:
 	tests/cases/xprop_bad.sh $(CHECKS_OUT)/xprop_bad/rtl
 	! XPROP_RTL=$(CHECKS_OUT)/xprop_bad/rtl checks/xprop $(CHECKS_OUT)/xprop_bad
+
+check-ir-split-bad:
+	python3 tests/cases/ir_split_bad.py $(CHECKS_OUT)/ir_split_bad
+	! checks/ir_split $(CHECKS_OUT)/ir_split_bad/irf_part.json $(CHECKS_OUT)/ir_split_bad/irf_top.json
+
+check-flat-bad:
+	tests/cases/flat_timing_bad.sh $(CHECKS_OUT)/flat_bad
+	! FLAT_TOP_SDC=$(CHECKS_OUT)/flat_bad/irf_top.sdc FLAT_CORNERS=slow FLAT_MODES=func \
+	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_bad.txt checks/flat_timing $(CHECKS_OUT)/flat_bad
+	grep 'slow_func: setup WNS' $(CHECKS_OUT)/flat_bad.txt

@@ -5,7 +5,7 @@ TOP_SYNTH := build/irf_top/results/asap7/irf_top/base/1_2_yosys.v
 
 .PHONY: ci ci-function-top ci-function-part ci-flow ci-early-part ci-early-top ci-floorplan
 
-ci: ci-function-top ci-function-part ci-flow check-xprop
+ci: ci-function-top ci-function-part ci-flow check-xprop check-ir-split-bad
 	@echo "ci: all checks passed"
 
 ci-function-top:
