@@ -49,7 +49,8 @@
       "+test=cfgport +seed=7",
       "+test=handshake +seed=8",
       "+test=resets +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=cutswap +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

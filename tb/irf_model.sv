@@ -337,6 +337,14 @@ package irf_model_pkg;
       return 1;
     endfunction
 
+    // the partitions are still in reset when a write-back from b+1 reaches them
+    function bit writeback_lost(int w);
+      for (int n = 0; n < core_fall.size(); n++) begin
+        if (w == core_rise[n] + 1) return 1;
+      end
+      return 0;
+    endfunction
+
     function bit in_core_reset(int k);
       for (int n = 0; n < core_fall.size(); n++) begin
         if (k >= core_fall[n] - 2 && k <= core_rise[n] + 3) return 1;
@@ -731,7 +739,7 @@ package irf_model_pkg;
       for (int p = 1; p >= 0; p--) begin
         writeback_t wb;
         wb = observed.writeback[p];
-        if (wb.valid && wb.index != 0 && wb.thread < THREADS) begin
+        if (wb.valid && wb.index != 0 && wb.thread < THREADS && !writeback_lost(k)) begin
           write_register(wb.thread, wb.index, wb.data, writeback_certain(k));
         end
       end

@@ -1295,6 +1295,85 @@ module irf_top_tb;
     traffic(200, 90, 10, 60, 5, '1);
   endtask
 
+  // swap cut off by a core reset, then a command in the first accepted cycle
+  task automatic cut_swap_case(int t, bit restore);
+    int a;
+    int b;
+    int global_index [2];
+    bit [2:0] target;
+    bit [2:0] filled;
+    window_state_t reset_state;
+
+    set_state(t, 6, 0, 0, 7);
+    target = model.state[t].cwp;
+
+    // the command after the reset moves from here into the target window
+    reset_state = '{cleanwin: 7, otherwin: 0, canrestore: restore ? 3 : 0, cansave: restore ? 3 : 6, cwp: restore ? target + 3'd1 : target - 3'd1};
+    port_write({t[2:0], 3'd0}, state_word(reset_state));
+
+    // backing-store rows of the target window, which the cut swap never touches
+    fill_registers(1 << t);
+    command(t, 2'd1);
+    if (!restore) begin
+      fill_registers(1 << t);
+      command(t, 2'd1);
+    end
+
+    // the save is at the pins in the cycle in which core_rst_n falls, and the reset has its minimum length.
+    // a partition that missed its reset would then still be in access 6 of the cut swap when the next
+    // command arrives, and that command would get a single access.
+    wait_unstalled(t);
+    while (!writeback_allowed(t, now + 1)) tick();
+    a = now + 1;
+    b = a + 4;
+    core_reset(a, 4);
+    random_cycle(80, 10, 50, 0, ~(1 << t));
+    set_issue(t, 16, 24, 8, 2'd1);
+    tick();
+
+    while (now < b + 2) begin
+      random_cycle(80, 10, 50, 0, ~(1 << t));
+      // write-backs in the last lost cycle, into globals, which keep their values
+      if (now + 1 == b + 1) begin
+        global_index[0] = $urandom_range(1, 7);
+        global_index[1] = global_index[0] % 7 + 1;
+        set_writeback(0, t, global_index[0], random_data());
+        set_writeback(1, t, global_index[1], random_data());
+      end
+      tick();
+    end
+
+    random_cycle(80, 0, 50, 0, ~(1 << t));
+    set_issue(t, 17, 25, 9, restore ? 2'd2 : 2'd1);
+    tick();
+
+    // every register that the fills and the lost write-backs decide must be known
+    wait_unstalled(t);
+    filled = restore ? target : target + 3'd1;
+    if (model.state[t].cwp != target) fail($sformatf("bench: thread %0d in window %0d after the cut swap, expected %0d", t, model.state[t].cwp, target));
+    for (int r = 0; r < 8; r++) begin
+      if (!model.local_known[t][target][r] || !model.in_known[t][filled][r]) begin
+        fail($sformatf("bench: register %0d of the filled window of thread %0d is not known", r, t));
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (!model.global_known[t][global_index[p]]) fail($sformatf("bench: global %0d of thread %0d is not known", global_index[p], t));
+    end
+    read_all(t, 0);
+  endtask
+
+  task automatic test_cutswap();
+    int t;
+    start_default();
+    fill_registers('1);
+    cut_swap_case(0, 0);
+    cut_swap_case(0, 1);
+    t = 1 + seed % (THREADS - 1);
+    cut_swap_case(t, seed % 2);
+    traffic(200, 90, 10, 60, 5, '1);
+    for (int u = 0; u < THREADS; u++) read_all(u, 0);
+  endtask
+
   // resets across the phases of a register-port transfer
   task automatic handshake_case(int kind, bit write, int step);
     int id;
@@ -1576,6 +1655,7 @@ module irf_top_tb;
       "wbfill": test_wbfill();
       "cfgport": test_cfgport();
       "resets": test_resets();
+      "cutswap": test_cutswap();
       "handshake": test_handshake();
       default: fail($sformatf("unknown test %s", test));
     endcase
