@@ -553,8 +553,10 @@ command is registered at the end of c+1. A command at a-2 to a therefore still
 raises it while its operands are lost. STATE is loaded from RESET in each
 reset cycle, and no window effect of these commands survives. Delivered
 operands follow the normal rules, including the bypass. The window contents
-after a core reset are not specified, and no rule is given for when a
-write-back stops reaching the window.
+after a core reset are not specified. A write-back at the pins from a-2 to b
+may or may not reach its register, and one at b+1 never does, because the
+partitions' copy of the reset still clears its valid bit. A global keeps its
+value against a write-back that is not taken.
 
 Cycles around the cfg reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,6 +642,14 @@ top's own leaf clusters. ``cfg_clk`` has a small tree in the west region only.
      - 30
    * - Skew across the hierarchy, the specification's limit
      - 100
+
+The tree builder buffers each tap of the top's registers on its own, so a tap
+with few registers arrives up to 100 ps before a large one. After the tree,
+each tap gets delay buffers in front of it until the mean arrival of its
+registers, gated ones included, reaches the mean partition clock pin arrival
+plus the latest clock tree path of the partition's slow timing view. The
+top's registers then stand among the partitions' registers rather than about
+60 ps before them.
 
 The macro clock pins are balanced with the flops and count in the skew budget.
 The macros' hold time binds at FF. The typical-only view gives 50 ps, derated
@@ -777,16 +787,26 @@ Top outline
      - 2 x 79.38
      - the partition's die
    * - North strip
-     - 6.48
-     - 631 um2 of north-strip cells x 1.25 growth / 45% / 401.3 um = 4.37,
+     - 12.96
+     - 631 um2 of north-strip cells x 1.25 growth / 20% / 401.3 um = 9.83,
        plus a 1.08 um halo, rounded up to 2.16 um
    * - South strip
      - 2.16
      - the south port buffers under their pins
    * - Spine
-     - 33.48
+     - 27.00
      - what the 2:1 height leaves. Its 388 horizontal buses need 23.4 um on
        M4 and M6 at half their tracks
+
+The north strip is sized by its horizontal wiring rather than its cells. The
+bypass selects run along the whole strip and each bit slice takes the
+history entries and the crossbar output, so at 45% cell utilization (6.48 um)
+global routing overflowed along the strip and onto the north partitions, whose
+M2 to M6 are closed to the top (run r09). At 20% it routes with no overflow.
+
+The top's die is therefore 401.328 x 200.880 um, a ``die_area_um2`` of 80,619,
+and the partition's die 90.72 x 79.38 um, 7,201 um2. These outlines hold from
+RTL freeze on.
 
 The channels and end margins are multiples of 0.432 um, the common grid of the
 sites and the M5 tracks. The floorplan scripts read the partition's outline
@@ -847,7 +867,13 @@ What is not specified
 ---------------------
 
 The globals and the backing-store rows outside the windows that a cut swap
-was moving keep their contents through a core reset. The outs, ins and locals
+was moving keep their contents through a core reset. A cut swap leaves the
+rows that it writes unspecified: the locals and ins rows of window p for a
+save from window p, and the locals row of p and the ins row of p+1 (modulo 8)
+for a restore from p. The cut itself can be seen only when the command
+is at the pins in the cycle in which ``core_rst_n`` falls, the reset has its
+minimum length and the thread's next window command is at b+2 or b+3: a swap
+that ran on would then overlap the new one. The outs, ins and locals
 do not, because the reset returns ``bank_sel`` to 0. Their contents after a
 core reset are not specified, and neither are
 registers filled from backing-store rows that have not been written since
