@@ -42,9 +42,19 @@ from = ["u_cfg_port.acknowledge"]
 reason = "register-port acknowledge flag, from core_clk into cfg_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["cfg_write", "cfg_addr", "cfg_wdata"]
+reason = "pins held by the requester from a full cfg_clk cycle before the registered request until the acknowledge; the SDC bounds them with set_max_delay, so they count as asynchronous and no synchroniser out of that domain can qualify them; the cfgport bench run skews them inside the 4.5 ns budget"
+
+[[crossing]]
 scheme = "qualified"
-from = ["cfg_write", "cfg_addr", "cfg_wdata", "u_cfg_port.read_hold"]
-reason = "held by the requester or the core until the synchronized request or acknowledge has settled"
+from = ["u_cfg_port.read_hold"]
+reason = "held by the core from before the acknowledge flag rises until the next request; the cfg_clk read register is gated by the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[3]", "cfg_rdata[7]", "cfg_rdata[11]", "cfg_rdata[15]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "reserved bits of the register-port read data, which read 0"
 
 [[allow]]
 what = "unread_input"

@@ -155,6 +155,9 @@ foreach inst [$block getInsts] {
   }
 }
 set names [lmap net $built {$net getName}]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names]]
+# The north strip's registers stand in a line 400 um long, and clusters of the default
+# diameter left 164 ps of clock slew at TT against 60 ps on their leaf wires (r10).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter $::env(IRF_CLUSTER_DIAMETER) \
+  -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names]]
 utl::info FLW 981 [format "clock tree: trunk of %d buffers over %.0f um, H-tree to %d partition pins, %d nets for the tree builder" \
   [expr {$stages + 1}] $length [llength $partitions] [llength $names]]

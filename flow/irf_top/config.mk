@@ -71,7 +71,8 @@ export PRE_GLOBAL_PLACE_TCL = $(IRF_FLOW)/irf_top/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(IRF_FLOW)/irf_top/post_global_place.tcl
 export POST_RESIZE_TCL = $(IRF_FLOW)/irf_top/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(IRF_FLOW)/irf_top/region_members.tcl
-export SETUP_SLACK_MARGIN = 0
+# Routing took about 20 ps of setup and hold from the global-route figures (r10).
+export SETUP_SLACK_MARGIN = 20
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 # Buffers that timing-driven placement keeps join no group, and the placer packs them
@@ -85,10 +86,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The top's registers are brought to the partitions' registers after the tree: their
 # pin arrival plus the latest clock tree path of the partition's slow view.
 export IRF_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export IRF_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(IRF_FLOW)/irf_top/clock_tree.tcl
 export POST_CTS_TCL = $(IRF_FLOW)/irf_top/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+
+# The scan_en and crossbar nets that span the spine read up to 0.62 ns of slew at
+# sign-off against 0.32 (r10): slew and capacitance are repaired with margin, and no
+# gate is cloned in timing repair, since clones were left on long nets without repair.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+export SKIP_GATE_CLONING = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

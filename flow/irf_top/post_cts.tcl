@@ -129,6 +129,87 @@ foreach tap $taps {
 }
 
 
+# Port budgets count from the mean register arrival, and sign-off holds the registers at
+# the ports within 62.5 ps of it. The trap request registers hang among the plain
+# registers of the slot tap, whose gated registers pull the tap's mean up, and read
+# 94 ps early (r10). Port registers more than 20 ps early get delay buffers on their
+# clock pins, a group for each leaf net, until they are within 20 ps.
+proc port_register {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock]} {
+    return $inst
+  }
+  return ""
+}
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} continue
+          set register [port_register $iterm]
+          if {$register ne ""} {
+            if {[[$iterm getMTerm] getName] in {D QN Q}} {
+              dict set found $register 1
+            }
+            continue
+          }
+          if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+          foreach other [$inst getITerms] {
+            if {$other ne $iterm && [$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+set port_flops [port_registers]
+foreach round {1 2 3 4 5 6} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]
+  set mean [sta::time_sta_ui $mean]
+  set early {}
+  foreach inst $port_flops {
+    set clock_pin [$inst findITerm CLK]
+    set arrival [clock_pin_arrival [sta::find_pin [$inst getName]/CLK] core_clk slow]
+    if {$arrival eq "" || $arrival > $mean - 20.0} continue
+    dict lappend early [$clock_pin getNet] $clock_pin
+  }
+  if {![dict size $early]} break
+  dict for {net pins} $early {
+    set name "port_delay_${round}_[llength [$block getInsts]]"
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set delayed [odb::dbNet_create $block "${name}_clock"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $delayed
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 991 [format "port registers: round %d, %d leaf groups delayed against the mean %.1f ps" $round [dict size $early] $mean]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # setup and hold repair on the propagated tree
 set before [llength [$block getInsts]]
 repair_timing_helper
