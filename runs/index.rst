@@ -1,6 +1,10 @@
 Runs
 ====
 
+RTL freeze: the RTL under rtl/ is frozen as it stands since commit 0326035,
+from which runs r09 to r11 were built. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, recorded here.
+
 Slack is at SS for setup and FF for hold, from the flow's own timing at the
 stage reached. Area is the standard-cell area without taps and fill. The top's
 runs use stand-in views of the partition unless the row says otherwise.
@@ -88,3 +92,23 @@ runs use stand-in views of the partition unless the row says otherwise.
      - not run
      - not measured
      - r08-top-real-views
+   * - r09
+     - irf_part
+     - GDS and views; sign-off
+     - +4.9 flow; sign-off setup +112.4 in both modes
+     - 0
+     - +8.0 flow; sign-off +8.0 at FF
+     - 0
+     - 0 router, sign-off drc passes
+     - 3,326
+     - r09-partition-electrical
+   * - r10
+     - irf_top, 7 threads, real partition views
+     - GDS; sign-off without drc
+     - -47.7 flow; sign-off -19.4 func
+     - -138.1 flow
+     - -12.4 flow; sign-off -18.1 at FF
+     - 0 (with a 12.96 um north strip)
+     - 0 router
+     - 1,618
+     - r10-top-first-route
