@@ -112,3 +112,23 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router
      - 1,618
      - r10-top-first-route
+   * - r11
+     - irf_top, 7 threads
+     - GDS; sign-off
+     - -17.8 flow; sign-off -5.4 func (first pass)
+     - -24.5 flow
+     - -7.5 flow; sign-off -7.5 at FF (first pass)
+     - 0
+     - 0 router
+     - 1,870
+     - r11-top-signoff
+   * - r12
+     - irf_top, timing ECO on r11 (withdrawn)
+     - GDS; sign-off without drc
+     - sign-off -7.2 func
+     - not measured
+     - sign-off -15.4 at FF
+     - not run
+     - 0 router
+     - 1,906
+     - r12-top-eco-attempt

@@ -1,0 +1,53 @@
+Top with the fixes of its first sign-off
+========================================
+
+Run r11 rebuilt ``irf_top`` from synthesis with the fixes listed in
+r10-top-first-route: clusters of at most 20 um, delay buffers on the clock
+pins of early port registers, slew and capacitance margins of 30% and 20%
+without gate cloning, setup and hold margins of 20 and 25 ps, and one row of
+core margin at the south and north edges. The clock steps after the tree::
+
+   [INFO FLW-0986] clock balance: clock_north_0 registers at 552.6 ps against 554.0 ps
+   [INFO FLW-0986] clock balance: clock_north_3 registers at 569.1 ps against 554.0 ps
+   [INFO FLW-0991] port registers: round 1, 6 leaf groups delayed against the mean 553.5 ps
+   [INFO FLW-0991] port registers: round 4, 1 leaf groups delayed against the mean 554.3 ps
+
+Global routing had no overflow, and detailed routing reached 0 violations.
+The flow's final report (flow constraints, ``scan_en`` free)::
+
+   cells of the top 13721, 1870 um2; partitions 7
+   slow: setup WNS -17.8 ps TNS -24.5 ps; hold WNS 19.2 ps TNS 0.0 ps;
+   fast: setup WNS 232.5 ps TNS 0.0 ps; hold WNS -7.5 ps TNS -10.8 ps;
+   slow partition pin leaves 296.4 .. 313.1 ps; top registers 489.1 .. 626.4 ps, mean 583.3 (1354 pins)
+
+.. image:: irf_top_final.png
+
+A first sign-off pass without drc (out folder ``build/signoff/top_r11``, stopped
+after the timing checks) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r10
+     - r11
+   * - structure, grid, crossings
+     - 17 constant outputs, 386 cut-off VSS pins, 436 unqualified pins
+     - pass
+   * - electrical, slew at SS
+     - 255 pins, worst 0.620 ns
+     - 8 pins, worst 0.391 ns (``u_bypass/_6346_/A``)
+   * - setup, func, SS
+     - -19.4 ps, 3 endpoints
+     - -5.4 ps, 2 endpoints (history entry to operand register)
+   * - hold, FF
+     - -18.1 ps, 136 endpoints
+     - -7.5 ps, 6 endpoints (window-state unit to a history entry's scan input)
+
+The full sign-off run of r11 is in runs/index.rst and signoff/pending.
+
+The clock slew at TT stayed at 166 ps on 9 clock pins of one history entry:
+the leaf net of ``u_writeback/gen_entry[2].fields`` holds eight registers at x
+= 183 to 185 um and three more at 54, 212 and 213 um, so its wire runs 160
+um. The tree builder's clusters were limited to 20 um for the tap nets, and
+this gated net kept a far member. Not fixed in this run.
