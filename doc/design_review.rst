@@ -75,8 +75,14 @@ severity, the fix and the bench run or flow run that covers it.
      - The macro clock pins are balanced with the flops and count in the skew.
        Macro input hold (55 ps derated plus 8 ps uncertainty) is met with
        delay cells on the inputs that need them, sized at FF.
-     - The project's skew script over registers and macro clock pins at every
-       corner, and sign-off hold at FF at the partition level. Not yet run.
+     - The project's flat check (checks/flat_timing) counts the registers of
+       both levels and the SRAM clock pins at SS and FF. On run r11 it reads
+       147.3 ps of skew at SS and 125.8 ps at FF against 100 ps, and 667.6 ps
+       of insertion against 595 ps: the top's registers arrive about 75 ps
+       after the partitions' once routed, which is open. Inside the partition
+       the SRAM clock pins arrive 29 ps after the flops' mean at SS (r09).
+       Sign-off hold at FF passes at the partition level, SRAM inputs included
+       (+8.0 ps, run r09).
    * - R6
      - Write-backs of the commanding thread in cycles c to c+3 were not
        defined. One at w = c is written at the edge at which the decision

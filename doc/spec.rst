@@ -651,6 +651,11 @@ plus the latest clock tree path of the partition's slow timing view. The
 top's registers then stand among the partitions' registers rather than about
 60 ps before them.
 
+Skew and insertion across the hierarchy are measured on the flat view of both
+levels' final netlists, at SS and at FF, as the late derated rising arrival of
+``core_clk`` at every register and SRAM clock pin. Insertion counts from the
+corner pin, and skew is the latest arrival less the earliest.
+
 The macro clock pins are balanced with the flops and count in the skew budget.
 The macros' hold time binds at FF. The typical-only view gives 50 ps, derated
 by 10% to 55 ps, and with 8 ps of uncertainty 63 ps are needed against a flop

@@ -51,3 +51,31 @@ the leaf net of ``u_writeback/gen_entry[2].fields`` holds eight registers at x
 = 183 to 185 um and three more at 54, 212 and 213 um, so its wire runs 160
 um. The tree builder's clusters were limited to 20 um for the tap nets, and
 this gated net kept a far member. Not fixed in this run.
+
+Flat timing
+-----------
+
+``checks/flat_timing`` timed both levels' final netlists in sta, with the
+partition's SPEF read on each of the seven copies, one session a corner and
+mode (451 s for the four)::
+
+   corner  mode    setup WNS    setup TNS   hold WNS     hold TNS
+   slow    func        -5.44        -9.14      19.18         0.00
+   fast    func       198.88         0.00      -7.46       -22.94
+   corner  mode     sinks  insertion   earliest     skew
+   slow    func     25189     667.59     520.25   147.34
+   fast    func     25189     448.89     323.05   125.83
+   corner  mode     partition clock pins  top mean  partition     SRAM
+   slow    func         317.73 to 335.94    622.52     547.73   576.70
+
+The worst setup and hold paths are the top's own and equal sign-off's, so
+the partitions' views lose nothing here. Insertion and skew miss: the
+latest sink is a bypass operand register at 667.6 ps and the earliest a
+partition register at 520.3 ps. The balance after the tree aimed the top's
+registers at the partition pins' mean plus the partition view's latest
+clock tree path, measured with placement parasitics, where the top's
+registers read 554 ps. Routed, its tree came out about 30 ps slower in the
+flow's own report and 75 ps after the partitions' registers in the flat
+view. The aim should be the partitions' mean register latency less the
+growth of the top's tree from placement to routing, about 510 ps at the tree
+stage; that needs another run from the clock tree and is open.

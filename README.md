@@ -10,12 +10,13 @@ on its own clock. Each thread has a hardened partition `irf_part` with its
 active window in flops and an eight-window backing store in two 64x64 SRAMs.
 The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
 
-![placed top](runs/irf_top_place.png)
+![routed top](runs/irf_top_final.png)
 
-The top placed with seven partitions (grey), the north strip (blue), the
-spine (purple), the window-state unit and register port in the south-west
-slot (green) and the issue register at the east edge (red), from run r04.
-The routed partition is in runs/irf_part_final.png (run r06).
+The routed top of run r11: seven partitions (light blue) in two rows, the
+spine between them with the crossbar, the north strip along the top edge with
+the bypass and the write-back history, and the window-state unit and register
+port in the south-west slot. The routed partition is in
+runs/irf_part_final.png (run r09).
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the pin order agreed with the execute unit is in
@@ -23,30 +24,40 @@ doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS, and its
-sign-off run passes every check but electrical (16 slew misses on scan inputs
-and one unbuffered scan port). The top has its clock tree on the routed
-partition's views, and its routing, GDS and sign-off run are open.
-Every open check is listed with its figure in signoff/pending, and the runs
-are in runs/index.rst.
+RTL freeze: the RTL under rtl/ is frozen as it stands since commit 0326035.
+A later RTL change needs a reason from a report, a review or a failing test,
+recorded in runs/.
+
+The partition `irf_part` is signed off: `signoff run signoff/irf_part.toml`
+ends in SIGNOFF PASS on run r09 (27 checks, figures in runs/signoff.csv).
+The top `irf_top` is routed to GDS (run r11) and is not signed off. Its
+sign-off run misses on slew, setup, hold and clock checks, and the project's
+flat check misses the insertion and skew limits across the hierarchy,
+because the top's registers came out about 75 ps after the partitions'
+registers once routed. Every open item is listed with its figure in
+signoff/pending, and the runs are in runs/index.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| operands per cycle | 3.0 | 3.0 | bench run workload, commit 1120f1b |
+| operands per cycle | 3.0 | 3.0 | bench run workload (sign-off bench, r09) |
 | operand latency | 5 cycles at most | 5 | bench run workload |
 | swap reissue | 13 cycles at most | 13 | bench run workload |
-| setup slack, irf_part, SS, both modes | 0 | +103 ps (sign-off) | r06 |
-| hold slack, irf_part, FF | 0 | +6.3 ps (sign-off) | r06 |
-| DRC, LVS, routing, IR, irf_part | clean; 1.0% drop share | pass; 0.985% | r06 (sign-off) |
-| setup slack, irf_top, SS | 0 | -3.45 ps after the clock tree, placement parasitics, func mode | r08 |
-| total placed cells | about 196,000 | 196,100 estimated at 7 threads | r01 |
-| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl on r06 and r05 |
-| RVT share | 30% at least | 78.6% irf_part, 75.3% irf_top | checks/vt_report.tcl on r06 and r05 |
-| partition utilization | 54% | 53.3% | r06 (sign-off) |
-| channels between partitions | 12 um at most | 8.2 um | r04, r08 |
-| insertion to a partition clock pin | 330 ps of the 595 ps budget | 312 to 332 ps | r08 |
-| skew inside a partition | 40 ps | 41.7 ps over flops and SRAM clock pins | r06 |
-| skew and insertion across the hierarchy, top IR drop, DRC, LVS | doc/spec.rst | not run | |
+| setup slack, irf_part, SS, both modes | 0 | +112.4 ps | r09, sign-off |
+| hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | r09, sign-off |
+| DRC, LVS, electrical, irf_part | clean | pass | r09, sign-off |
+| IR drop, irf_part | 1.0% share of 3% | 0.985% | r09, sign-off |
+| setup slack, irf_top, SS, func | 0 | -5.4 ps (2 endpoints) | r11, sign-off and flat check |
+| hold slack, irf_top, FF | 0 | -7.5 ps (6 endpoints) | r11, sign-off and flat check |
+| slew, irf_top | 0.32 ns | 0.391 ns on 8 pins at SS | r11, sign-off |
+| insertion from the corner pin, SS | 595 ps | 667.6 ps (a top register) | r11, checks/flat_timing |
+| skew across the hierarchy | 100 ps | 147.3 ps at SS, 125.8 ps at FF | r11, checks/flat_timing |
+| insertion to a partition clock pin, SS | 330 ps of the 595 ps | 317.7 to 335.9 ps | r11, checks/flat_timing |
+| total placed cells | about 196,000 | 194,034 (7 x 25,759 + 13,721) | r09, r11 |
+| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl on r09 and r11 |
+| RVT share | 30% at least | 78.7% irf_part, 77.3% irf_top | checks/vt_report.tcl on r09 and r11 |
+| partition utilization | 54% | 53.4% | r09 |
+| channels between partitions | 12 um at most | 8.2 um | r11 |
+| die | 401.328 x 200.880 um, 80,619 um2 | as specified | r11 |
 
 ## Use
 
@@ -57,10 +68,12 @@ SIGNOFF PASS at both levels signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, the partition through global placement with its flow checks, `signoff run --early` at both levels, and the floorplan and scan check |
-| `make irf_part-place`, `make irf_part-final` | the partition to placement or to GDS |
-| `make irf_top-place` | the top to placement |
-| `make signoff` | both levels from a clean checkout to GDS and the sign-off runs |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
+| `make irf_part-final`, `make irf_part-abstract` | the partition to GDS, and its views for the top (LEF, one Liberty file a corner) |
+| `make irf_top-final` | the top to GDS on the partition's views |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off run of each, then `make checks` |
+| `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with skew and insertion across the hierarchy |
+| `make checks-bad` | each own check once on a bad input, where it must fail |
 
 `build/` holds every result and is not committed. Every stage saves its
 database and reruns only when the content of its inputs changes.
