@@ -28,6 +28,8 @@ severity, the fix and the bench run or flow run that covers it.
      - Bench run traps. Each trap kind is disabled at its boundary value and
        followed by nested saves and restores, checked against the reference
        model.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R2
      - A write-back and a fill of the same register could be written at the
        same edge with no stated winner. For a save at c = 100 whose own result
@@ -39,6 +41,8 @@ severity, the fix and the bench run or flow run that covers it.
        with the same enable, so a later fill of that register is dropped too.
      - Bench run wbfill. The write-back cycle is swept from c+4 to c+12 over
        all 16 swapped registers, for saves and restores.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R3
      - The reset rules were stated at the pins, but every flop sees a reset
        two or three cycles later through its synchronizer, and a partition one
@@ -53,6 +57,8 @@ severity, the fix and the bench run or flow run that covers it.
      - Bench run resets. An access in the first accepted cycle after each
        reset, and no acceptance or output in the stated cycles, for each reset
        alone and both together at minimum length.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R4
      - A core reset during a register-port transfer broke the four-phase
        handshake. It cleared the acknowledge while the request was high, and
@@ -66,6 +72,8 @@ severity, the fix and the bench run or flow run that covers it.
      - Bench run resets. A core reset and a cfg reset in each cycle of a read
        and of a write transfer, with exactly one acknowledge per request and
        the register contents checked after.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R5
      - Tapping the macro clocks 70 ps early for hold exceeded the 40 ps skew
        share of the partition and reached 110 ps against the 100 ps limit.
@@ -94,6 +102,8 @@ severity, the fix and the bench run or flow run that covers it.
        command's own result cannot arrive before c+6.
      - Bench run wbfill, with a protocol assertion on the issuer's side that
        is seen to fail once on a deliberate bad stimulus.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R7
      - A flush with spill disabled had two contradictory outcomes, no swap and
        a plain window move.
@@ -101,6 +111,8 @@ severity, the fix and the bench run or flow run that covers it.
      - A flush with spill disabled does nothing.
      - Bench run traps. Flush at CANSAVE other than 6 with spill enabled and
        disabled.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R8
      - The throughput of 3.0 operands per cycle could not be reached if a
        trapping command gave no operands, since the workload mixes window
@@ -110,6 +122,8 @@ severity, the fix and the bench run or flow run that covers it.
        effect is dropped. The figure counts all offered issues.
      - Bench run workload. Trapping commands are included and the figure is
        3.0.
+       The same run passes on both levels' synthesized and final netlists
+       in sign-off's gatesim (partition run r09, top run r11).
    * - R9
      - The rule for THREADS compared synthesized counts with a placed target,
        and could choose 7 threads (14 macros) with no floorplan drawn for it.

@@ -114,12 +114,12 @@ runs use stand-in views of the partition unless the row says otherwise.
      - r10-top-first-route
    * - r11
      - irf_top, 7 threads
-     - GDS; sign-off
-     - -17.8 flow; sign-off -5.4 func (first pass)
+     - GDS; sign-off (25 pass; drc, slack, clocks, electrical fail)
+     - -17.8 flow; sign-off -5.4 func
      - -24.5 flow
-     - -7.5 flow; sign-off -7.5 at FF (first pass)
+     - -7.5 flow; sign-off -7.5 at FF
      - 0
-     - 0 router
+     - 0 router; sign-off 70 V6 spacing markers
      - 1,870
      - r11-top-signoff
    * - r12

@@ -44,7 +44,18 @@ after the timing checks) read:
      - -18.1 ps, 136 endpoints
      - -7.5 ps, 6 endpoints (window-state unit to a history entry's scan input)
 
-The full sign-off run of r11 is in runs/index.rst and signoff/pending.
+The full sign-off run (``signoff run signoff/irf_top.toml --record``, 8 cores,
+70 minutes) ended::
+
+   SIGNOFF FAIL irf_top (not signed off): 25 passed; failed: drc, slack, clocks, electrical
+   fail rule/V6.S.1-2-3: 70 of 'Min. spacing between V6 : 45nm' at (395.56, 52.11) in irf_top ...
+   fail slew/func/TT: 166.65 ps (at most 60), u_writeback/gen_entry[2].fields[22]$_DFF_P_/CLK; 9 of 1374 pins over
+
+Levels, goals, gatesim (11 runs on the synthesized and 11 on the final
+netlist), mutants, coverage, power (134.9 mW with each partition at its own
+17.97 mW), IR drop (VDD 1.168%, VSS 0.857% of the 2.0% share) and the port
+skew of the registers at the ports pass. The V6 markers come from the core
+grid's stacked vias from M2 to M7, which have no ``-cut_pitch``.
 
 The clock slew at TT stayed at 166 ps on 9 clock pins of one history entry:
 the leaf net of ``u_writeback/gen_entry[2].fields`` holds eight registers at x
@@ -79,3 +90,9 @@ flow's own report and 75 ps after the partitions' registers in the flat
 view. The aim should be the partitions' mean register latency less the
 growth of the top's tree from placement to routing, about 510 ps at the tree
 stage; that needs another run from the clock tree and is open.
+
+A scratch run (not committed) took the target 40 ps lower. The top's mean
+moved only from 622.5 to 604.0 ps and its earliest register to 495.7 ps, so
+skew grew to 169.7 ps and insertion stayed at 665.4 ps. The spread of the
+top's own registers (gated branches and the delayed port registers), not
+only their mean, has to shrink.

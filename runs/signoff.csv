@@ -17,3 +17,22 @@ irf_part,setup_slack_ns,0.11239
 irf_part,synth_cells,25116
 irf_part,timed_endpoints,14370
 irf_part,wire_length_um,198346
+irf_top,bench_cycles,3411
+irf_top,bench_operand_latency_cycles,5
+irf_top,bench_operands_per_cycle,3
+irf_top,bench_swap_reissue_cycles,13
+irf_top,bench_workload_end_ns,4250
+irf_top,bench_workload_start_ns,500
+irf_top,cell_area_um2,1869.81
+irf_top,core_area_um2,80402.1
+irf_top,die_area_um2,80618.8
+irf_top,excepted_endpoints,1068
+irf_top,exceptions,13
+irf_top,hold_slack_ns,-0.007457
+irf_top,max_delays_ns,1.25
+irf_top,period_ns,1.25
+irf_top,power_mw,134.888
+irf_top,setup_slack_ns,-0.005435
+irf_top,synth_cells,7874
+irf_top,timed_endpoints,8444
+irf_top,wire_length_um,367327

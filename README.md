@@ -31,9 +31,11 @@ recorded in runs/.
 The partition `irf_part` is signed off: `signoff run signoff/irf_part.toml`
 ends in SIGNOFF PASS on run r09 (27 checks, figures in runs/signoff.csv).
 The top `irf_top` is routed to GDS (run r11) and is not signed off. Its
-sign-off run misses on slew, setup, hold and clock checks, and the project's
-flat check misses the insertion and skew limits across the hierarchy,
-because the top's registers came out about 75 ps after the partitions'
+sign-off run passes 25 checks and fails drc (V6 via spacing in the core
+grid), slack (-5.4 ps setup, -7.5 ps hold), clocks (clock slew on one leaf
+net) and electrical (slew on 8 pins). The project's flat check misses the
+insertion and skew limits across the hierarchy, because the top's registers
+spread from about 480 to 670 ps and came out after the partitions'
 registers once routed. Every open item is listed with its figure in
 signoff/pending, and the runs are in runs/index.rst.
 
@@ -45,6 +47,8 @@ signoff/pending, and the runs are in runs/index.rst.
 | setup slack, irf_part, SS, both modes | 0 | +112.4 ps | r09, sign-off |
 | hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | r09, sign-off |
 | DRC, LVS, electrical, irf_part | clean | pass | r09, sign-off |
+| DRC, irf_top | clean | 70 V6 spacing markers in the sampled windows | r11, sign-off |
+| IR drop, irf_top | 2.0% share of 3% | 1.168% VDD, 0.857% VSS (ideal supplies on the M9 pins) | r11, sign-off; checks/ir_split |
 | IR drop, irf_part | 1.0% share of 3% | 0.985% | r09, sign-off |
 | setup slack, irf_top, SS, func | 0 | -5.4 ps (2 endpoints) | r11, sign-off and flat check |
 | hold slack, irf_top, FF | 0 | -7.5 ps (6 endpoints) | r11, sign-off and flat check |
