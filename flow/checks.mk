@@ -72,4 +72,5 @@ check-flat-bad:
 	tests/cases/flat_timing_bad.sh $(CHECKS_OUT)/flat_bad
 	! FLAT_TOP_SDC=$(CHECKS_OUT)/flat_bad/irf_top.sdc FLAT_CORNERS=slow FLAT_MODES=func \
 	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_bad.txt checks/flat_timing $(CHECKS_OUT)/flat_bad
-	grep 'slow_func: setup WNS' $(CHECKS_OUT)/flat_bad.txt
+	# the 250 ps cut must show in the setup figure itself, since the good design misses too
+	awk '/^slow_func: setup WNS/ { found = 1; if ($$4 + 0 > -200) exit 1 } END { if (!found) exit 1 }' $(CHECKS_OUT)/flat_bad.txt
