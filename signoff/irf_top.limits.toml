@@ -75,3 +75,7 @@ max = 5
 [[goal]]
 figure = "bench_swap_reissue_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 80620
