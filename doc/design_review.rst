@@ -1,9 +1,12 @@
 Lannion-IRF design review
 =========================
 
-The table keeps the faults found by the review of the plan and of the later
-change to the register-port crossing, each with its failing case, its
-severity, the fix and the bench run or flow run that covers it.
+The table keeps the faults found by the review of the plan, of the later
+change to the register-port crossing (R10) and of the top's register clock
+structure (R11 to R15), each with its failing case, its severity, the fix
+and the bench run or flow run that covers it. The clock structure was
+reviewed by one reader who had no part in it and had the requirements, the
+specification and the figures of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +154,67 @@ severity, the fix and the bench run or flow run that covers it.
      - Bench run cfgport with skewed arrivals, which fails on a copy of the
        RTL without the request flop (runs/r07-register-port-capture.rst). The
        timing side is the ``set_max_delay`` on the capture path.
+   * - R11
+     - The top's clock plan aimed every tap at one growth figure of 29 ps
+       from placement estimates to routing. In run r11 the growth at the taps
+       ranged from -11 ps (south-west slot) to +62 ps (north tap of column
+       2), where the unbuffered riser over the north partition hung on the
+       column net (17.8 ps estimated, 69.6 ps routed, 212 ps of slew). A late
+       tap stays late, since the routed step only adds delay: the north
+       strip's registers would land 33 ps after the aim and the latest at 588
+       to 594 ps against 595 ps.
+     - serious
+     - Each north riser has a driver of its own beside the column buffer,
+       off the partition leaves' net. On the routed database a tap whose
+       earliest leaf is late by more than a stage of its delay chain loses
+       stages of it, before the early leaf drivers are delayed.
+     - Flat timing check at SS and FF on the final databases (insertion,
+       skew, the top's register spread), and the ECO stage's log of removed
+       stages.
+   * - R12
+     - The routed clock trim came after the last timing repair. One delay
+       buffer in front of a leaf driver moves its captures by 22 to 25 ps at
+       FF and its launches by 36 to 41 ps of setup at SS, and run r11 ended
+       with hold at -7.5 ps and setup at -5.4 ps, so paths near 5 ps of
+       slack would end at -10 to -20 ps.
+     - serious
+     - The ECO stage routes and extracts again after the clock trim and
+       slew repair, and only then repairs setup and hold, routes and
+       extracts a last time.
+     - Sign-off slack at SS and FF on the ECO variant, and the flat timing
+       check.
+   * - R13
+     - The budget table did not match the hardened partition. Its clock
+       pins arrive up to 335.9 ps against 330 ps, its own insertion spans
+       202.6 to 250.5 ps against 220 ps, its internal skew is 48.2 ps
+       against 40 ps, and its latest sink (an SRAM write clock) sits at 586.4
+       ps, which leaves 8.6 ps of the 45 ps reserve. The plan's span of 511
+       to 584 ps had taken the timing view's early-derated minimum path as
+       an underated figure.
+     - minor
+     - The clock section now gives the partition's measured span and says
+       that skew and insertion are set by the partitions. The riser drivers
+       take load off the column nets, so the partition pins come earlier.
+     - Flat timing check (partition clock pins, partition register mean,
+       SRAM mean, insertion).
+   * - R14
+     - The aim could be read on two scales. The flow's arrivals are the
+       midpoint of early and late, the flat check's are late-derated, and an
+       aim of 547 ps less 29 ps taken on the flow's scale would put the
+       top's registers near 574 ps late-derated and the latest near 599 ps.
+     - minor
+     - The aim is computed in the flow's own scale from the partition pin
+       arrivals and the timing view, never as a fixed figure, and the
+       specification states both scales.
+     - Clock step log (FLW-0989) and the flat check's top and partition
+       means.
+   * - R15
+     - The leaf cells could not meet 50 ps of slew at SS on a full leaf. A
+       box of 16 registers in 20 um is about 17 fF, where ICGx4 gives 55 ps
+       and BUFx4 57 ps at SS, and the delay of the candidate cells differs by
+       up to 25 ps, which the tree builder does not see.
+     - minor
+     - Leaf gates are ICGx5 and leaf buffers BUFx5 (LVT), with delay tables
+       within 2 ps of each other and 47 ps of slew into 17 fF at SS.
+     - Sign-off clocks check (clock slew at TT) and the flow's clock slew
+       at SS.

@@ -2,13 +2,15 @@
 CHECKS_OUT := build/checks
 CHECKS_PART_RESULTS := build/irf_part/results/asap7/irf_part/base
 CHECKS_TOP_RESULTS := build/irf_top/results/asap7/irf_top/base
+CHECKS_TOP_ECO := build/irf_top/results/asap7/irf_top/eco
 
 # newest database of a level, or a missing name so that the check fails
 checks_newest = $(or $(lastword $(wildcard $(addprefix $(1)/,$(2)))),$(1)/$(lastword $(2)))
 CHECKS_LATE_STAGES := 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb
 CHECKS_PART_DB = $(call checks_newest,$(CHECKS_PART_RESULTS),$(CHECKS_LATE_STAGES))
-CHECKS_TOP_DB = $(call checks_newest,$(CHECKS_TOP_RESULTS),3_place.odb $(CHECKS_LATE_STAGES))
-CHECKS_TOP_SCAN_DB = $(call checks_newest,$(CHECKS_TOP_RESULTS),$(CHECKS_LATE_STAGES))
+# the top's timing ECO variant once it exists
+CHECKS_TOP_DB = $(or $(wildcard $(CHECKS_TOP_ECO)/6_final.odb),$(call checks_newest,$(CHECKS_TOP_RESULTS),3_place.odb $(CHECKS_LATE_STAGES)))
+CHECKS_TOP_SCAN_DB = $(or $(wildcard $(CHECKS_TOP_ECO)/6_final.odb),$(call checks_newest,$(CHECKS_TOP_RESULTS),$(CHECKS_LATE_STAGES)))
 
 .PHONY: checks check-vt check-vt-part check-vt-top check-scan-part check-scan-top check-xprop check-ir-split check-flat
 .PHONY: checks-bad check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad

@@ -122,3 +122,31 @@ irf_top-final: irf_top-route
 	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/final_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/final.png RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=6_9_report run
 	cat $(IRF_TOP_WORK)/final_report.txt
 
+
+# Clock trim and timing ECO on the routed top, as a flow variant of its own: the early
+# leaf drivers delayed and slew repaired on the extracted tree, the touched nets routed
+# and extracted again, then setup and hold repair, routing, the final report and GDS.
+# Sign-off reads this variant.
+IRF_TOP_ECO_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/eco
+.PHONY: irf_top-eco
+
+irf_top-eco: irf_top-final
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco $(IRF_TOP_WORK)/eco.log \
+	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/final $(addprefix $(IRF_TOP_SCRIPTS)/,eco.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl \
+	  -o $(IRF_TOP_ECO_RESULTS)/6_1_fill.odb \
+	  -- $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) IRF_ECO_RESULTS=$(IRF_TOP_ECO_RESULTS) \
+	     IRF_ECO_SETUP_MARGIN=10 IRF_ECO_HOLD_MARGIN=12 RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_WORK)/eco_final.log \
+	  -i $(IRF_TOP_STAMPS)/eco $(IRF_TOP_SCRIPTS)/pre_final.tcl $(IRF_TOP_PART_GDS) \
+	  -o $(IRF_TOP_ECO_RESULTS)/6_final.odb $(IRF_TOP_ECO_RESULTS)/6_final.gds $(IRF_TOP_ECO_RESULTS)/6_final.spef \
+	  -- $(IRF_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_report $(IRF_TOP_WORK)/eco_report.log \
+	  -i $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_SCRIPTS)/report_stage.tcl \
+	  -o $(IRF_TOP_WORK)/eco_report.txt $(IRF_TOP_WORK)/eco.png \
+	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) FLOW_VARIANT=eco IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_ECO_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/eco_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/eco.png RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=7_9_report run
+	cat $(IRF_TOP_WORK)/eco_report.txt
+
+# sign-off's bump feed points, committed; the die is the one derived in the specification
+.PHONY: irf_top-bumps
+irf_top-bumps:
+	python3 $(IRF_TOP_SCRIPTS)/bumps.py $(IRF_TOP_CONFIG) 401.328 200.880 $(IRF_TOP_ROOT)/signoff/irf_top.bumps.toml

@@ -11,5 +11,5 @@ signoff:
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 --out $(SIGNOFF_OUT)/irf_part
 
-signoff-top: irf_part-abstract irf_top-final
+signoff-top: irf_part-abstract irf_top-eco
 	signoff run signoff/irf_top.toml -j 8 --out $(SIGNOFF_OUT)/irf_top

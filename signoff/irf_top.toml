@@ -1,11 +1,11 @@
-include = "signoff/irf_top.limits.toml"
+include = ["signoff/irf_top.limits.toml", "signoff/irf_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/irf_top/results/asap7/irf_top/base/1_2_yosys.v"
-odb = "build/irf_top/results/asap7/irf_top/base/6_final.odb"
-gds = "build/irf_top/results/asap7/irf_top/base/6_final.gds"
+odb = "build/irf_top/results/asap7/irf_top/eco/6_final.odb"
+gds = "build/irf_top/results/asap7/irf_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

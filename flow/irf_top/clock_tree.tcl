@@ -1,8 +1,3 @@
-# Own trunk and H-tree of core_clk. A trunk of LVT buffers runs from the corner pin up the
-# west edge to the spine and along it to the die centre. The H-tree splits there into
-# the two halves, then the four columns, and ends in one leaf buffer at each partition
-# clock pin. The top's own registers hang on taps beside the leaves, and the tree
-# builder buffers only those taps, the gated nets behind them and cfg_clk.
 source /opt/signoff/sdc.tcl
 set_wire_rc -clock -layer M5
 
@@ -45,6 +40,23 @@ proc clock_buffer {name x y input_net} {
 proc move_sink {iterm net} {
   $iterm disconnect
   $iterm connect $net
+}
+
+# Clock gates at the leaves, a copy for each group of their registers. The copies are
+# made first, so that each one goes to the tap of its own place.
+source $::env(IRF_FLOW)/common/clock.tcl
+source $::env(IRF_FLOW)/irf_top/clock_leaves.tcl
+set gate_master [[ord::get_db] findMaster $::env(IRF_LEAF_GATE)]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  incr copies [clock_split_gate $gate $::env(IRF_CLUSTER_DIAMETER) $::env(IRF_LEAF_SIZE)]
 }
 
 # partition clock pins by column, and the spine between the rows
@@ -119,7 +131,10 @@ foreach column {0 1 2 3} {
     move_sink $iterm $leaf
   }
   lappend spine_taps [clock_buffer clock_spine_$column [expr {$x + 3.0}] $spine_middle $column_net]
-  lappend north_taps [clock_buffer clock_north_$column $x [expr {[ord::dbu_to_microns [$die yMax]] - 2.7}] $column_net]
+  # The riser over the north partition gets a driver of its own: on the column net it
+  # grew by 27 to 62 ps from placement estimates to routing (r11).
+  set riser [clock_buffer clock_riser_$column [expr {$x - 3.0}] $spine_middle $column_net]
+  lappend north_taps [clock_buffer clock_north_$column $x [expr {[ord::dbu_to_microns [$die yMax]] - 2.7}] $riser]
 }
 set slot_tap [clock_buffer clock_slot [lindex $columns 0] [expr {$spine_low - 1.62}] [lindex $column_nets 0]]
 
@@ -147,17 +162,13 @@ foreach iterm $sinks {
   }
 }
 
-# the tree builder buffers the taps, the gated nets and cfg_clk
+# The tree builder buffers the taps and cfg_clk down to the gates and registers. The
+# gates drive their registers without a tree.
 set built [concat $north_taps $spine_taps [list $slot_tap [[$block findBTerm cfg_clk] getNet]]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend built [[$inst findITerm GCLK] getNet]
-  }
-}
 set names [lmap net $built {$net getName}]
 # The north strip's registers stand in a line 400 um long, and clusters of the default
 # diameter left 164 ps of clock slew at TT against 60 ps on their leaf wires (r10).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter $::env(IRF_CLUSTER_DIAMETER) \
-  -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names]]
-utl::info FLW 981 [format "clock tree: trunk of %d buffers over %.0f um, H-tree to %d partition pins, %d nets for the tree builder" \
-  [expr {$stages + 1}] $length [llength $partitions] [llength $names]]
+  -sink_clustering_size $::env(IRF_LEAF_SIZE) -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names]]
+utl::info FLW 981 [format "clock tree: trunk of %d buffers over %.0f um, H-tree to %d partition pins, %d gates with %d leaf copies, %d nets for the tree builder" \
+  [expr {$stages + 1}] $length [llength $partitions] [llength $gates] $copies [llength $names]]

@@ -63,7 +63,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(IRF_FLOW)/irf_top/pdn.tcl
 export IRF_M7_STRAP = 0.288 0.384 5.4 1.35
-export IRF_MESH_STRAP = 1.6 1.6 21.6 4.0
+# M8 and M9 straps at the deck's widest (2 um) and a pitch of a sixth of the bump pitch:
+# at 1.6 um every 21.6 um the mesh read 2.7% VDD and 4.2% VSS from the bumps (r11).
+export IRF_MESH_STRAP = 2.0 1.2 7.2 4.0
+# bump pitch and pad size that the M8 and M9 mesh serves (flow/irf_top/bumps.py)
+export IRF_BUMPS = 43.2 16
 
 # placement
 export DONT_BUFFER_PORTS = 1
@@ -83,10 +87,21 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# The top's registers are brought to the partitions' registers after the tree: their
-# pin arrival plus the latest clock tree path of the partition's slow view.
-export IRF_TAP_BUFFER = BUFx4_ASAP7_75t_L
+# Leaf gates and leaf buffers have delay tables within 2 ps of each other at SS, and
+# drive a full leaf (16 registers in a 20 um box, about 17 fF) at 47 ps of slew at SS.
+export IRF_LEAF_GATE = ICGx5_ASAP7_75t_L
+export IRF_LEAF_BUFFER = BUFx5_ASAP7_75t_L
+export IRF_LEAF_SIZE = 16
 export IRF_CLUSTER_DIAMETER = 20
+# The top's clock wires grew by 29 ps from placement estimates to routing (r11).
+export IRF_CLOCK_GROWTH = 29
+export IRF_CLOCK_TOLERANCE = 8
+export IRF_TAP_BUFFER = BUFx4_ASAP7_75t_L
+# delay of one stage of a tap's delay chain at SS
+export IRF_TAP_STEP = 28
+export IRF_TRIM_BUFFER = BUFx2_ASAP7_75t_L
+# delay of one trim buffer into a leaf driver's clock pin at SS
+export IRF_TRIM_STEP = 22
 export PRE_CTS_TCL = $(IRF_FLOW)/irf_top/clock_tree.tcl
 export POST_CTS_TCL = $(IRF_FLOW)/irf_top/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

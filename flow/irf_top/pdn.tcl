@@ -17,9 +17,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 
-# pdngen's default via arrays above M6 break the cut spacing of the deck
+# pdngen's default via arrays break the deck's cut spacing from V6 up, V6 in the stack
+# from M2 included (V6.S.1-2-3 on run r11)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
