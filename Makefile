@@ -120,3 +120,4 @@ ci-place: irf_part-place
 -include flow/ci.mk
 -include flow/signoff.mk
 -include flow/checks.mk
+-include flow/handoff.mk

@@ -4,9 +4,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-part signoff-top
 
-# -k so that one level's failure still lets the other level and the project checks run
+# -k so that one level's failure still lets the other level and the project checks run.
+# The hand-off views are written after any verdict, and the verdict stays the exit status.
 signoff:
-	$(MAKE) -k signoff-part signoff-top checks
+	$(MAKE) -k signoff-part signoff-top checks; status=$$?; $(MAKE) handoff && exit $$status
 
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 --out $(SIGNOFF_OUT)/irf_part

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 sta::worst_slack_cmd max
 set arrivals {}
 foreach inst [$block getInsts] {
-  if {![string match clock_leaf_* [$inst getName]]} continue
+  if {![regexp {^clock_leaf_(north|south)_[0-9]+$} [$inst getName]]} continue
   set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise]
   set arrival [sta::time_sta_ui [dict get $times core_clk slow]]
   lappend arrivals $arrival
@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 }
 set leaves 0
 foreach net $tree_nets {
-  incr leaves [clock_leaf_buffers $net $leaf_master $::env(IRF_CLUSTER_DIAMETER) $::env(IRF_LEAF_SIZE) clock_leaf_buffer]
+  incr leaves [clock_leaf_buffers $net $leaf_master $::env(IRF_CLUSTER_DIAMETER) $::env(IRF_LEAF_SIZE) clock_register_leaf]
 }
 utl::info FLW 987 "clock leaves: $leaves leaf buffers, [clock_prune_unloaded] tree buffers without load removed"
 

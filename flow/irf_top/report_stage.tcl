@@ -48,7 +48,7 @@ foreach corner {slow fast} {
 # clock arrivals at the slow corner: the leaf buffers of the partition pins, the top's registers
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clock_leaf_* [$inst getName]]} continue
+  if {![regexp {^clock_leaf_(north|south)_[0-9]+$} [$inst getName]]} continue
   lappend leaves [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise] core_clk slow]]
 }
 set values {}
