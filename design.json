@@ -61,7 +61,8 @@
       "+test=handshake +seed=8",
       "+test=resets +seed=9",
       "+test=resets +seed=10",
-      "+test=cutswap +seed=11"
+      "+test=cutswap +seed=11",
+      "+test=cleanwin +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,8 @@ Lannion-IRF design review
 
 The table keeps the faults found by the review of the plan, of the later
 change to the register-port crossing (R10) and of the top's register clock
-structure (R11 to R15), each with its failing case, its severity, the fix
+structure (R11 to R15), and a case of the first review that was left
+without an answer (R16), each with its failing case, its severity, the fix
 and the bench run or flow run that covers it. The clock structure was
 reviewed by one reader who had no part in it and had the requirements, the
 specification and the figures of run r11.
@@ -218,3 +219,16 @@ specification and the figures of run r11.
        within 2 ps of each other and 47 ps of slew into 17 fF at SS.
      - Sign-off clocks check (clock slew at TT) and the flow's clock slew
        at SS.
+   * - R16
+     - A save with the clean-window trap disabled completes as a normal save
+       and leaves CLEANWIN, so CANRESTORE can pass it. From CANSAVE 4,
+       CANRESTORE 2, OTHERWIN 0 and CLEANWIN 2 such a save gives CANRESTORE
+       3, and once the trap was enabled again the next save read CLEANWIN -
+       CANRESTORE = 7 (modulo 8), did not trap and handed out a window that
+       was never cleaned.
+     - serious
+     - A save traps as clean window when CANRESTORE >= CLEANWIN, compared
+       unsigned. A save with the trap disabled leaves CLEANWIN as it is.
+       Changed after RTL freeze (runs/r13-clean-window-trap.rst).
+     - Bench run cleanwin, which fails on the frozen RTL and passes on the
+       changed one, in sign-off's bench and gatesim at both levels.

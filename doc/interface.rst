@@ -34,8 +34,8 @@ These ports are at the south edge, with ``core_clk`` at the southwest corner.
    * - ``core_rst_n``
      - in
      - 1
-     - asynchronous, timed on ``core_clk``
-     - 625 ps
+     - asynchronous
+     - none; pin to the first synchronizer stage within 1,250 ps
      - core reset, active low
    * - ``scan_en``
      - in
@@ -241,8 +241,8 @@ These ports are at the west edge.
    * - ``cfg_rst_n``
      - in
      - 1
-     - asynchronous, timed on ``cfg_clk``
-     - 4.5 ns
+     - asynchronous
+     - none; pin to the first synchronizer stages within 1,250 ps
      - register-port reset, active low
    * - ``cfg_req``
      - in

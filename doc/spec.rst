@@ -340,7 +340,7 @@ the table decides.
      - spill trap, window CWP+CANSAVE+2
      - plain move
    * - save
-     - CLEANWIN = CANRESTORE
+     - CANRESTORE >= CLEANWIN, compared unsigned
      - clean-window trap, window CWP+1
      - normal save
    * - save
@@ -370,6 +370,17 @@ CANRESTORE. A plain move changes CWP in the same direction and swaps the
 windows, but leaves the counters as they are, so that a trap handler can reach
 any window. CLEANWIN and OTHERWIN are never changed by a command. A trap has
 no window effect, and a flush never moves the window.
+
+A save with the clean-window trap disabled leaves CLEANWIN as it is, so the
+window that it takes is not counted as clean. The clean-window condition is
+therefore an unsigned comparison and not the equality CLEANWIN = CANRESTORE
+of SPARC V9, which holds only while CLEANWIN never falls below CANRESTORE.
+For example, from CANSAVE 4, CANRESTORE 2, OTHERWIN 0 and CLEANWIN 2 a save
+with the trap disabled gives CANSAVE 3 and CANRESTORE 3. Once the trap is
+enabled again, the next save traps, where the equality would have read
+CLEANWIN - CANRESTORE = 7 (modulo 8) and handed out a window that was never
+cleaned. The same holds for counters written through the register port with
+CANRESTORE above CLEANWIN.
 
 A trapping command still delivers its three operands, read in the old window.
 Its trap request is registered at the end of c+1 and is at the west pins for
@@ -643,13 +654,45 @@ top's own leaf clusters. ``cfg_clk`` has a small tree in the west region only.
    * - Skew across the hierarchy, the specification's limit
      - 100
 
-The tree builder buffers each tap of the top's registers on its own, so a tap
-with few registers arrives up to 100 ps before a large one. After the tree,
-each tap gets delay buffers in front of it until the mean arrival of its
-registers, gated ones included, reaches the mean partition clock pin arrival
-plus the latest clock tree path of the partition's slow timing view. The
-top's registers then stand among the partitions' registers rather than about
-60 ps before them.
+The top's own registers are clocked by a structure of their own, below three
+kinds of tap: one on the north strip and one in the spine for each column of
+partitions, and one in the south-west slot. Each tap is driven by its
+column's H-tree buffer, in parallel with the partition leaves, so the top's
+registers and the partitions share the path from the corner pin to the
+column.
+
+Every register of the top is driven by a leaf driver, either a clock gate or
+a plain buffer, which drives at most 16 registers inside a box of 20 um. A
+gate whose registers lie further apart is cloned, one copy for each such box,
+with the same enable and ``scan_en`` inputs, and each copy goes to the tap of
+its own place. The write-back history needs this, since each entry's gate
+serves 72 registers spread over the bit slices of the north strip. The tree
+builder builds each tap's tree down to the gates and the ungated registers,
+in clusters of at most 16 sinks within 20 um, and is never given a gate's
+output. The ungated registers of each cluster then move behind a leaf
+buffer. Gated and free registers therefore pass the same stages: trunk,
+H-tree, column, tap, tree, leaf driver. The leaf gate (ICGx5, LVT) and the
+leaf buffer (BUFx5, LVT) have delay tables within 2 ps of each other at SS.
+
+The top's registers are aimed at the mean of the partitions' register
+arrivals. At SS that is the mean partition clock pin arrival plus the middle
+of the partition's clock tree paths in its slow timing view (184 to 236 ps
+for run r09), about 527 ps without derating. After the tree, a chain of delay
+buffers in front of each tap brings the tap's latest leaf driver to that aim,
+and each leaf driver that is still more than 8 ps early gets delay buffers at
+its input. This step works on placement estimates, so it aims 29 ps early,
+the growth of the top's clock wires from placement estimates to routing in
+run r11. On the routed database the clock nets are extracted, and each leaf
+driver whose registers are still more than 8 ps early gets a chain of delay
+buffers, one for each 22 ps, before timing repair. The top's registers are
+then expected within 25 ps of the aim. The partitions' own sinks span 511 to
+584 ps late-derated (pin arrivals plus the paths of the timing view), so the
+skew is set by the partitions and the insertion by their latest sink.
+
+Clock slew is held to 60 ps at TT on every register and gate clock pin. The
+tree is built and checked at SS, where slew is higher. Leaf drivers are
+chosen so that their leaf nets stay within 50 ps at SS, and the tree
+builder's clusters stay within 20 um.
 
 Skew and insertion across the hierarchy are measured on the flat view of both
 levels' final netlists, at SS and at FF, as the late derated rising arrival of

@@ -72,7 +72,7 @@ module irf_wsu #(
   wire flush = commanded & (command_kind == 2'd3);
 
   wire save_full = cansave == 3'd0;
-  wire save_unclean = cleanwin == canrestore;
+  wire save_unclean = canrestore >= cleanwin;
   wire restore_empty = canrestore == 3'd0;
   wire flush_pending = cansave != 3'd6;
 

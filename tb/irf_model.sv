@@ -147,7 +147,7 @@ package irf_model_pkg;
             o.move = 1;
             o.next.cwp = s.cwp + 3'd1;
           end
-        end else if (s.cleanwin == s.canrestore && enable[2]) begin
+        end else if (s.canrestore >= s.cleanwin && enable[2]) begin
           o.trap = 1;
           o.kind = 3;
           o.window = s.cwp + 3'd1;

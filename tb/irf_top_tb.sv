@@ -1068,6 +1068,143 @@ module irf_top_tb;
     run_scripts();
   endtask
 
+  // clean-window rule, checked against the decision table as well as the model
+  window_state_t table_state [THREADS];
+  bit [2:0] table_enable [THREADS];
+  int cleanwin_saves;
+  int cleanwin_traps;
+
+  function automatic outcome_t table_save(window_state_t s, bit [2:0] enable);
+    outcome_t o;
+    o.trap = 0;
+    o.kind = 0;
+    o.other = (s.otherwin != 0);
+    o.window = 0;
+    o.move = 0;
+    o.next = s;
+    if (s.cansave == 0 && enable[0]) begin
+      o.trap = 1;
+      o.kind = 1;
+      o.window = s.cwp + 3'd2;
+    end else if (s.cansave != 0 && enable[2] && s.canrestore >= s.cleanwin) begin
+      o.trap = 1;
+      o.kind = 3;
+      o.window = s.cwp + 3'd1;
+    end else begin
+      o.move = 1;
+      o.next.cwp = s.cwp + 3'd1;
+      if (s.cansave != 0) begin
+        o.next.cansave = s.cansave - 3'd1;
+        o.next.canrestore = s.canrestore + 3'd1;
+      end
+    end
+    return o;
+  endfunction
+
+  task automatic cleanwin_enables(int t, bit [2:0] enable);
+    port_write({t[2:0], 3'd1}, {29'd0, enable});
+    table_enable[t] = enable;
+  endtask
+
+  task automatic cleanwin_counters(int t, int cansave, int canrestore, int otherwin, int cleanwin);
+    set_state(t, cansave, canrestore, otherwin, cleanwin);
+    table_state[t].cansave = cansave;
+    table_state[t].canrestore = canrestore;
+    table_state[t].otherwin = otherwin;
+    table_state[t].cleanwin = cleanwin;
+  endtask
+
+  // one save, with the trap request at c+2 and STATE read back
+  task automatic cleanwin_save(int t);
+    window_state_t origin;
+    outcome_t expected;
+    int c;
+    bit [31:0] data;
+    origin = table_state[t];
+    expected = table_save(origin, table_enable[t]);
+    command(t, 2'd1);
+    c = now;
+    while (now < c + 2) tick();
+    if (trap_valid !== expected.trap || (expected.trap && (trap_thread !== t[2:0] || trap_kind !== expected.kind || trap_other !== expected.other || trap_window !== expected.window))) begin
+      fail($sformatf("cleanwin: save of thread %0d at %0d from CANSAVE %0d CANRESTORE %0d OTHERWIN %0d CLEANWIN %0d CWP %0d, TRAPEN %0d: expected trap %0d kind %0d other %0d window %0d, seen trap_valid %0d thread %0d kind %0d other %0d window %0d",
+        t, c, origin.cansave, origin.canrestore, origin.otherwin, origin.cleanwin, origin.cwp, table_enable[t], expected.trap, expected.kind, expected.other, expected.window, trap_valid, trap_thread, trap_kind, trap_other, trap_window));
+    end
+    cleanwin_saves++;
+    if (expected.trap && expected.kind == 2'd3) cleanwin_traps++;
+    table_state[t] = expected.next;
+    port_read({t[2:0], 3'd2}, data);
+    if (data !== state_word(table_state[t])) begin
+      fail($sformatf("cleanwin: STATE of thread %0d after the save at %0d: expected %h, read %h", t, c, state_word(table_state[t]), data));
+    end
+  endtask
+
+  task automatic test_cleanwin();
+    int t;
+    start_default();
+    fill_registers('1);
+    for (int u = 0; u < THREADS; u++) begin
+      table_state[u] = word_state(32'h0007_0060);
+      table_enable[u] = 3'b111;
+    end
+    cleanwin_saves = 0;
+    cleanwin_traps = 0;
+
+    // a save with the trap disabled takes CANRESTORE above CLEANWIN
+    cleanwin_enables(0, 3'b011);
+    cleanwin_counters(0, 4, 2, 0, 2);
+    cleanwin_save(0);
+    cleanwin_enables(0, 3'b111);
+    cleanwin_save(0);
+
+    // every such state reached by saves with the trap disabled
+    t = 1;
+    for (int otherwin = 0; otherwin < 6; otherwin++) begin
+      for (int cleanwin = 0; cleanwin + otherwin < 6; cleanwin++) begin
+        cleanwin_counters(t, 6 - otherwin - cleanwin, cleanwin, otherwin, cleanwin);
+        repeat (6 - otherwin - cleanwin) begin
+          cleanwin_enables(t, 3'b011);
+          cleanwin_save(t);
+          cleanwin_enables(t, 3'b111);
+          cleanwin_save(t);
+        end
+        t = (t + 1) % THREADS;
+      end
+    end
+
+    // every such state written through the register port
+    for (int canrestore = 1; canrestore <= 6; canrestore++) begin
+      for (int cleanwin = 0; cleanwin < canrestore; cleanwin++) begin
+        for (int cansave = 0; cansave + canrestore <= 6; cansave++) begin
+          cleanwin_enables(t, 3'b011);
+          cleanwin_counters(t, cansave, canrestore, 6 - cansave - canrestore, cleanwin);
+          cleanwin_enables(t, 3'b111);
+          cleanwin_save(t);
+          t = (t + 1) % THREADS;
+        end
+      end
+    end
+
+    // boundary, CANRESTORE at CLEANWIN and one below
+    // CANSAVE 1 with CANRESTORE 6 or 7 breaks the invariant, which the unit does not enforce.
+    for (int cleanwin = 0; cleanwin < 8; cleanwin++) begin
+      for (int canrestore = cleanwin - 1; canrestore <= cleanwin; canrestore++) begin
+        int otherwin;
+        int cansave;
+        if (canrestore < 0) continue;
+        otherwin = (canrestore < 4) ? cleanwin % 2 : 0;
+        cansave = (canrestore < 6) ? 6 - canrestore - otherwin : 1;
+        cleanwin_enables(t, 3'b111);
+        cleanwin_counters(t, cansave, canrestore, otherwin, cleanwin);
+        cleanwin_save(t);
+        if (canrestore < cleanwin && cansave > 1) cleanwin_save(t);
+        t = (t + 1) % THREADS;
+      end
+    end
+
+    $display("cleanwin: %0d saves checked against the decision table, %0d of them clean-window traps", cleanwin_saves, cleanwin_traps);
+    if (cleanwin_traps == 0) fail("cleanwin: no clean-window trap expected");
+  endtask
+
   // write-back against fill, every register and offset
   function automatic int swapped_index(bit [1:0] win, int r);
     if (r >= 8) return 16 + r - 8;
@@ -1652,6 +1789,7 @@ module irf_top_tb;
       "random": test_random();
       "pipeline": test_pipeline();
       "traps": test_traps();
+      "cleanwin": test_cleanwin();
       "wbfill": test_wbfill();
       "cfgport": test_cfgport();
       "resets": test_resets();
