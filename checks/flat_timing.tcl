@@ -1,6 +1,7 @@
 # sta -no_init -exit checks/flat_timing.tcl, one session a corner and mode (run by checks/flat_timing)
 # env: FLAT_CORNER, FLAT_MODE, FLAT_LIBERTY, FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PART_NETLIST,
-#      FLAT_PART_SPEF, FLAT_TOP_SDC, FLAT_SKEW_LIMIT, FLAT_INSERTION_LIMIT, FLAT_RESULT, FLAT_PATHS
+#      FLAT_PART_SPEF, FLAT_TOP_SDC, FLAT_SKEW_LIMIT, FLAT_INSERTION_LIMIT, FLAT_MEAN_LIMIT,
+#      FLAT_RESULT, FLAT_PATHS
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -258,8 +259,21 @@ if {[llength $entries]} {
 }
 foreach {key times} [list top_mean $top_times partition_mean $partition_times macro_mean $macro_times] {
   if {[llength $times]} {
-    record $key [format %.2f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    set mean($key) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    record $key [format %.2f $mean($key)]
     record ${key}_count [llength $times]
+  }
+}
+
+# Both levels count their port budgets from their own mean register arrival, so the
+# two means must agree within the top's share of the skew budget.
+if {![info exists mean(top_mean)] || ![info exists mean(partition_mean)]} {
+  lappend failures "no register mean of the top or of the partitions"
+} else {
+  set offset [expr {$mean(top_mean) - $mean(partition_mean)}]
+  record mean_offset [format %.2f $offset]
+  if {abs($offset) > $::env(FLAT_MEAN_LIMIT)} {
+    lappend failures [format "top register mean %.2f ps from the partitions' mean, over %s ps" $offset $::env(FLAT_MEAN_LIMIT)]
   }
 }
 

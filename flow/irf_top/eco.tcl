@@ -31,12 +31,35 @@ proc eco_report {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $earliest $latest $mean]
 }
 
+proc eco_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 proc eco_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set snapshot [$inst getName] [eco_state $inst]
   }
   return $snapshot
+}
+
+# Cells that the edits left as they were are locked while new and resized cells are
+# legalized, so that no untouched net loses its routing.
+proc eco_legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
 
 # Wires of nets on a new, moved or resized cell are dropped, and the router connects
@@ -47,8 +70,7 @@ proc eco_route {before label} {
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]} continue
     if {![dict exists $before $name]} {
       incr added
     }
@@ -149,8 +171,7 @@ utl::info FLW 994 [format "eco: aim %.1f ps, %d leaf drivers delayed" $aim $trim
 
 # slew and capacitance
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-detailed_placement
-check_placement -verbose
+eco_legalize $before
 eco_route $before clock
 
 # Timing repair on a fresh extraction: the nets that the first round split or moved
@@ -160,8 +181,7 @@ eco_report clock
 set before [eco_snapshot]
 global_route -start_incremental
 repair_timing -setup_margin $::env(IRF_ECO_SETUP_MARGIN) -hold_margin $::env(IRF_ECO_HOLD_MARGIN) -skip_gate_cloning
-detailed_placement
-check_placement -verbose
+eco_legalize $before
 eco_route $before timing
 
 # fill and supplies
