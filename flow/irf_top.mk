@@ -124,18 +124,24 @@ irf_top-final: irf_top-route
 
 
 # Clock trim and timing ECO on the routed top, as a flow variant of its own: the early
-# leaf drivers delayed and slew repaired on the extracted tree, the touched nets routed
-# and extracted again, then setup and hold repair, routing, the final report and GDS.
-# Sign-off reads this variant.
+# leaf drivers delayed and slew repaired on the final SPEF, the touched nets routed, an
+# extraction in a session of its own, then setup and hold repair on it, routing, the
+# final report and GDS. Sign-off reads this variant.
 IRF_TOP_ECO_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/eco
-.PHONY: irf_top-eco
+.PHONY: irf_top-eco irf_top-eco-phases
+IRF_TOP_ECO = $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) IRF_ECO_RESULTS=$(IRF_TOP_ECO_RESULTS) \
+  IRF_ECO_SETUP_MARGIN=10 IRF_ECO_HOLD_MARGIN=12 RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco.tcl
+
+irf_top-eco-phases:
+	$(IRF_TOP_ECO) IRF_ECO_PHASE=clock RUN_LOG_NAME_STEM=7_1_eco_clock run
+	$(IRF_TOP_ECO) IRF_ECO_PHASE=extract RUN_LOG_NAME_STEM=7_2_eco_extract run
+	$(IRF_TOP_ECO) IRF_ECO_PHASE=timing RUN_LOG_NAME_STEM=7_3_eco_timing run
 
 irf_top-eco: irf_top-final
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco $(IRF_TOP_WORK)/eco.log \
 	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/final $(addprefix $(IRF_TOP_SCRIPTS)/,eco.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl \
 	  -o $(IRF_TOP_ECO_RESULTS)/6_1_fill.odb \
-	  -- $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) IRF_ECO_RESULTS=$(IRF_TOP_ECO_RESULTS) \
-	     IRF_ECO_SETUP_MARGIN=10 IRF_ECO_HOLD_MARGIN=12 RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	  -- $(MAKE) -f $(IRF_TOP_ROOT)/flow/irf_top.mk irf_top-eco-phases
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_WORK)/eco_final.log \
 	  -i $(IRF_TOP_STAMPS)/eco $(IRF_TOP_SCRIPTS)/pre_final.tcl $(IRF_TOP_PART_GDS) \
 	  -o $(IRF_TOP_ECO_RESULTS)/6_final.odb $(IRF_TOP_ECO_RESULTS)/6_final.gds $(IRF_TOP_ECO_RESULTS)/6_final.spef \

@@ -1,5 +1,11 @@
+# Three sessions: the clock trim on the final database and its SPEF, the extraction of
+# the trimmed database, and the timing repair on that extraction. Extraction drops the
+# router's patches, so no session that extracts writes the database it routes.
+set phase $::env(IRF_ECO_PHASE)
+set trimmed_db [file join .. [file tail $::env(IRF_ECO_RESULTS)] 7_1_clock.odb]
+set trimmed_spef $::env(IRF_ECO_RESULTS)/7_1_clock.spef
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design [expr {$phase eq "clock" ? "6_final.odb" : $trimmed_db}] 6_final.sdc
 source $::env(IRF_FLOW)/common/clock.tcl
 source $::env(IRF_FLOW)/irf_top/clock_leaves.tcl
 set block [ord::get_db_block]
@@ -13,12 +19,7 @@ source $::env(IRF_SDC)
 # the platform's list is given on make's command line, so each session sets it again
 set_dont_use $::env(DONT_USE_CELLS)
 
-# extraction, one SPEF read for each corner
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(IRF_ECO_RESULTS)/$name.spef
-  write_spef $spef
+proc eco_read_spef {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -94,7 +95,37 @@ proc eco_route {before label} {
 
 file mkdir $::env(IRF_ECO_RESULTS)
 set ::eco_nets [dict create]
-eco_extract routed
+
+if {$phase eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $trimmed_spef
+  eco_read_spef $trimmed_spef
+  eco_report clock
+  exit
+}
+
+if {$phase eq "timing"} {
+  eco_read_spef $trimmed_spef
+  eco_report clock
+  remove_fillers
+  set before [eco_snapshot]
+  global_route -start_incremental
+  repair_timing -setup_margin $::env(IRF_ECO_SETUP_MARGIN) -hold_margin $::env(IRF_ECO_HOLD_MARGIN) -skip_gate_cloning
+  eco_legalize $before
+  eco_route $before timing
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(IRF_ECO_RESULTS)/6_1_fill.odb
+  # The flow's resolved constraints of the routed top serve the variant: the constraints
+  # file read again without the tree would count the ports from the clock edge.
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(IRF_ECO_RESULTS)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(IRF_ECO_RESULTS)/6_final.sdc
+  exit
+}
+
+eco_read_spef $::env(RESULTS_DIR)/6_final.spef
 eco_report routed
 
 # The aim on the extracted tree is the partitions' register mean, as in the clock
@@ -173,26 +204,6 @@ utl::info FLW 994 [format "eco: aim %.1f ps, %d leaf drivers delayed" $aim $trim
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 eco_legalize $before
 eco_route $before clock
-
-# Timing repair on a fresh extraction: the nets that the first round split or moved
-# carry no stale parasitics into it.
-eco_extract clock
-eco_report clock
-set before [eco_snapshot]
-global_route -start_incremental
-repair_timing -setup_margin $::env(IRF_ECO_SETUP_MARGIN) -hold_margin $::env(IRF_ECO_HOLD_MARGIN) -skip_gate_cloning
-eco_legalize $before
-eco_route $before timing
-
-# fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
-eco_extract timing
-eco_report timing
-
-write_db $::env(IRF_ECO_RESULTS)/6_1_fill.odb
-# The flow's resolved constraints of the routed top serve the variant: the constraints
-# file read again without the tree would count the ports from the clock edge.
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(IRF_ECO_RESULTS)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(IRF_ECO_RESULTS)/6_final.sdc
+write_db $::env(IRF_ECO_RESULTS)/7_1_clock.odb
