@@ -128,20 +128,24 @@ irf_top-final: irf_top-route
 # extraction in a session of its own, then setup and hold repair on it, routing, the
 # final report and GDS. Sign-off reads this variant.
 IRF_TOP_ECO_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/eco
-.PHONY: irf_top-eco irf_top-eco-phases
+.PHONY: irf_top-eco
 IRF_TOP_ECO = $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) IRF_ECO_RESULTS=$(IRF_TOP_ECO_RESULTS) \
-  IRF_ECO_SETUP_MARGIN=10 IRF_ECO_HOLD_MARGIN=12 RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco.tcl
-
-irf_top-eco-phases:
-	$(IRF_TOP_ECO) IRF_ECO_PHASE=clock RUN_LOG_NAME_STEM=7_1_eco_clock run
-	$(IRF_TOP_ECO) IRF_ECO_PHASE=extract RUN_LOG_NAME_STEM=7_2_eco_extract run
-	$(IRF_TOP_ECO) IRF_ECO_PHASE=timing RUN_LOG_NAME_STEM=7_3_eco_timing run
+  IRF_ECO_SETUP_MARGIN=10 IRF_ECO_HOLD_MARGIN=12
+IRF_TOP_ECO_COMMON := $(addprefix $(IRF_TOP_SCRIPTS)/,eco_common.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl
 
 irf_top-eco: irf_top-final
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_clock $(IRF_TOP_WORK)/eco_clock.log \
+	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/final $(IRF_TOP_ECO_COMMON) $(IRF_TOP_SCRIPTS)/eco_clock.tcl \
+	  -o $(IRF_TOP_ECO_RESULTS)/7_1_clock.odb \
+	  -- $(IRF_TOP_ECO) RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco_clock.tcl RUN_LOG_NAME_STEM=7_1_eco_clock run
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_extract $(IRF_TOP_WORK)/eco_extract.log \
+	  -i $(IRF_TOP_STAMPS)/eco_clock $(IRF_TOP_ECO_COMMON) $(IRF_TOP_SCRIPTS)/eco_extract.tcl \
+	  -o $(IRF_TOP_ECO_RESULTS)/7_1_clock.spef \
+	  -- $(IRF_TOP_ECO) RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=7_2_eco_extract run
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco $(IRF_TOP_WORK)/eco.log \
-	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/final $(addprefix $(IRF_TOP_SCRIPTS)/,eco.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl \
+	  -i $(IRF_TOP_STAMPS)/eco_extract $(IRF_TOP_ECO_COMMON) $(IRF_TOP_SCRIPTS)/eco_timing.tcl \
 	  -o $(IRF_TOP_ECO_RESULTS)/6_1_fill.odb \
-	  -- $(MAKE) -f $(IRF_TOP_ROOT)/flow/irf_top.mk irf_top-eco-phases
+	  -- $(IRF_TOP_ECO) RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=7_3_eco_timing run
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_WORK)/eco_final.log \
 	  -i $(IRF_TOP_STAMPS)/eco $(IRF_TOP_SCRIPTS)/pre_final.tcl $(IRF_TOP_PART_GDS) \
 	  -o $(IRF_TOP_ECO_RESULTS)/6_final.odb $(IRF_TOP_ECO_RESULTS)/6_final.gds $(IRF_TOP_ECO_RESULTS)/6_final.spef \
