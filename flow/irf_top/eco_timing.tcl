@@ -5,11 +5,11 @@ eco_read_spef $trimmed_spef
 eco_report clock
 remove_fillers
 set before [eco_snapshot]
-# The resizer builds buffered nets from global routes, which a loaded database lacks
-# (RSZ-0074), so the session routes globally before it starts the incremental mode.
-global_route
 global_route -start_incremental
-repair_timing -setup_margin $::env(IRF_ECO_SETUP_MARGIN) -hold_margin $::env(IRF_ECO_HOLD_MARGIN) -skip_gate_cloning
+# Setup is repaired by sizing and Vt only: the resizer's buffering builds trees from
+# global routes, which a routed database loaded from disk does not have (RSZ-0074).
+repair_timing -setup -setup_margin $::env(IRF_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(IRF_ECO_HOLD_MARGIN)
 eco_legalize $before
 eco_route $before timing
 filler_placement $::env(FILL_CELLS)
