@@ -1,18 +1,43 @@
 # checks that run on every landing
 CI_OUT := build/signoff/ci
-PART_PLACED := build/irf_part/results/asap7/irf_part/base/3_place.odb
-TOP_SYNTH := build/irf_top/results/asap7/irf_top/base/1_2_yosys.v
+PART_PLACED := $(PART_RESULTS)/3_place.odb
+TOP_SYNTH := $(IRF_TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: ci ci-function-top ci-function-part ci-flow ci-early-part ci-early-top ci-floorplan
+.PHONY: ci ci-function ci-serial ci-flow ci-early-part ci-early-top ci-floorplan
 
-ci: ci-function-top ci-function-part ci-flow check-xprop check-ir-split-bad
+# seven jobs (make -j 7): six sign-off runs and the serial chain, 14 threads in all
+ci: ci-function ci-serial
 	@echo "ci: all checks passed"
 
-ci-function-top:
-	signoff run signoff/irf_top.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/irf_top
+# function checks, a sign-off run each
+# A sign-off run compiles its benches one after another, and each compile is a single long
+# translation unit, so every check that builds a bench gets its own run and the six compile
+# side by side. Threads: 1 for each bench and coverage run, 2 for the partition's mutants and
+# 4 for the top's, whose equivalence proofs after the compile are the end of the critical path.
+CI_LEVELS := irf_part irf_top
+CI_BENCH := $(addprefix ci-bench-,$(CI_LEVELS))
+CI_COVERAGE := $(addprefix ci-coverage-,$(CI_LEVELS))
+CI_MUTANTS := $(addprefix ci-mutants-,$(CI_LEVELS))
+.PHONY: $(CI_BENCH) $(CI_COVERAGE) $(CI_MUTANTS)
 
-ci-function-part:
-	signoff run signoff/irf_part.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/irf_part
+ci-function: $(CI_BENCH) $(CI_COVERAGE) $(CI_MUTANTS)
+
+$(CI_BENCH): ci-bench-%:
+	signoff run signoff/$*.toml -j 1 --only lock,design,bench --out $(CI_OUT)/$*.bench
+
+$(CI_COVERAGE): ci-coverage-%:
+	signoff run signoff/$*.toml -j 1 --only coverage --out $(CI_OUT)/$*.coverage
+
+CI_MUTANTS_THREADS_irf_part := 2
+CI_MUTANTS_THREADS_irf_top := 4
+$(CI_MUTANTS): ci-mutants-%:
+	signoff run signoff/$*.toml -j $(CI_MUTANTS_THREADS_$*) --only mutants --out $(CI_OUT)/$*.mutants
+
+# flow and own checks, one at a time
+# ORFS gets several goals for one stage, which have no order among them, so the flow runs in
+# a make of its own at -j1 and never sees the jobserver.
+ci-serial:
+	$(MAKE) -j1 ci-flow check-xprop check-ir-split-bad
 
 ci-flow: ci-early-part ci-floorplan ci-early-top
 
@@ -26,7 +51,7 @@ ci-early-top: irf_top-ci-synth
 ci-floorplan: ci-place
 	FLOORPLAN_DB=$(PART_PLACED) FLOORPLAN_LEVEL=irf_part FLOORPLAN_CONFIG=flow/irf_part/config.mk \
 	  openroad -exit -no_init checks/floorplan.tcl
-	FLOORPLAN_GOOD_DB=$(PART_PLACED) FLOORPLAN_BAD_DB=build/irf_part/floorplan_bad.odb \
+	FLOORPLAN_GOOD_DB=$(PART_PLACED) FLOORPLAN_BAD_DB=$(PART_WORK)/floorplan_bad.odb \
 	  openroad -exit -no_init tests/cases/floorplan_bad.tcl
-	! FLOORPLAN_DB=build/irf_part/floorplan_bad.odb FLOORPLAN_LEVEL=irf_part FLOORPLAN_CONFIG=flow/irf_part/config.mk \
+	! FLOORPLAN_DB=$(PART_WORK)/floorplan_bad.odb FLOORPLAN_LEVEL=irf_part FLOORPLAN_CONFIG=flow/irf_part/config.mk \
 	  openroad -exit -no_init checks/floorplan.tcl
