@@ -633,26 +633,35 @@ top's own leaf clusters. ``cfg_clk`` has a small tree in the west region only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 55 15 30
 
    * - Budget at SS
      - ps
+     - Run r14, late-derated
    * - Insertion from the corner pin to a partition clock pin
      - 330
+     - 309.9 to 328.2
    * - Insertion inside a partition
      - 220
+     - 202.6 to 250.5 (run r09)
    * - Reserve
      - 45
+     - 11.5
    * - Insertion, the specification's limit
      - 595
+     - 583.5
    * - Skew inside a partition
      - 40
+     - 48.2 (run r09)
    * - Skew between partition clock pins
      - 30
+     - 18.4
    * - Skew of the top's registers against the partitions' mean
      - 30
+     - 19.3
    * - Skew across the hierarchy, the specification's limit
      - 100
+     - 71.2
 
 The top's own registers are clocked by a structure of their own, below three
 kinds of tap: one on the north strip and one in the spine for each column of
@@ -684,10 +693,14 @@ its input. This step works on placement estimates, so it aims 29 ps early,
 the growth of the top's clock wires from placement estimates to routing in
 run r11. On the routed database the clock nets are extracted, and each leaf
 driver whose registers are still more than 8 ps early gets a chain of delay
-buffers, one for each 22 ps, before timing repair. The top's registers are
-then expected within 25 ps of the aim. The partitions' own sinks span 511 to
-584 ps late-derated (pin arrivals plus the paths of the timing view), so the
-skew is set by the partitions and the insertion by their latest sink.
+buffers, one for each 22 ps, before timing repair. In run r14 the routed
+top's registers came within -17 and +39 ps of the aim. The late ones hang
+on the north taps of columns 1 and 2, whose routed subtrees grew about 45
+ps more than the others and had no delay stage to remove. The earliest sink
+is a partition register (512.3 ps late-derated) and the latest a history
+register on the north tap of column 2 (583.5 ps), so skew is 71.2 ps at SS.
+The timing view's minimum clock tree path is early-derated and its maximum
+late-derated, so their middle is close to the underated mean.
 
 Clock slew is held to 60 ps at TT on every register and gate clock pin. The
 tree is built and checked at SS, where slew is higher. Leaf drivers are

@@ -1,9 +1,10 @@
 Runs
 ====
 
-RTL freeze: the RTL under rtl/ is frozen as it stands since commit 0326035,
-from which runs r09 to r11 were built. After freeze, an RTL change needs a
-reason from a report, a review or a failing test, recorded here.
+RTL freeze: the RTL under rtl/ was frozen at commit 0326035, from which runs
+r09 to r11 were built. After freeze, an RTL change needs a reason from a
+report, a review or a failing test, recorded here. One such change followed:
+the clean-window trap rule in the window-state unit (r13, commit 9e11f84).
 
 Slack is at SS for setup and FF for hold, from the flow's own timing at the
 stage reached. Area is the standard-cell area without taps and fill. The top's
@@ -132,3 +133,23 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router
      - 1,906
      - r12-top-eco-attempt
+   * - r13
+     - RTL, window-state unit
+     - bench: cleanwin fails on the frozen RTL, all 12 runs pass after the change; irf_part sign-off repeated (SIGNOFF PASS, 28 checks)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - r13-clean-window-trap
+   * - r14
+     - irf_top, 7 threads, leaf-driver clock structure, ECO stage
+     - GDS after the clock trim and timing ECO; sign-off
+     - +12.1 flow (-29.7 before the ECO)
+     - 0
+     - +4.8 flow at FF (-27.1 before the ECO)
+     - 0
+     - 0 router
+     - 1,856
+     - r14-top-clock-structure

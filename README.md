@@ -12,56 +12,62 @@ The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
 
 ![routed top](runs/irf_top_final.png)
 
-The routed top of run r11: seven partitions (light blue) in two rows, the
-spine between them with the crossbar, the north strip along the top edge with
-the bypass and the write-back history, and the window-state unit and register
-port in the south-west slot. The routed partition is in
-runs/irf_part_final.png (run r09).
+The routed top of run r14 after its clock trim and timing ECO: seven
+partitions (light blue) in two rows, the spine between them with the
+crossbar, the north strip along the top edge with the bypass and the
+write-back history, and the window-state unit and register port in the
+south-west slot. The routed partition is in runs/irf_part_final.png (run
+r09).
 
 The specification is doc/spec.rst, the ports and registers are in
-doc/interface.rst, the pin order agreed with the execute unit is in
-doc/integration.rst and the design review table is doc/design_review.rst.
+doc/interface.rst, the integration notes with the pin order agreed with the
+execute unit and the hand-off files are in doc/integration.rst, and the
+design review table is doc/design_review.rst.
 
 ## Status
 
-RTL freeze: the RTL under rtl/ is frozen as it stands since commit 0326035.
-A later RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/.
+The design is not signed off. The partition `irf_part` is signed off:
+`signoff run signoff/irf_part.toml` ends in SIGNOFF PASS (28 checks) on the
+layout of run r09 with the RTL of commit 9e11f84. The top `irf_top` of run
+r14 passes every sign-off check but electrical (2 pins over the slew limit,
+worst 0.358 ns against 0.32 ns), which stands open in signoff/pending, so
+its run ends in SIGNOFF OPEN and not in SIGNOFF PASS. The
+project's own checks pass on the final databases of both levels: flat timing
+with skew and insertion across the hierarchy, Vt, scan shift, four-state
+reset and the IR-drop split. Every open item is listed with its figure in
+signoff/pending, and the runs are in runs/index.rst. The figures below come
+from runs made at or after commit c67e2df on this checkout's build folder,
+not yet from one `make signoff` on a clean checkout, and no release has been
+cut.
 
-The partition `irf_part` is signed off: `signoff run signoff/irf_part.toml`
-ends in SIGNOFF PASS on run r09 (27 checks, figures in runs/signoff.csv).
-The top `irf_top` is routed to GDS (run r11) and is not signed off. Its
-sign-off run passes 25 checks and fails drc (V6 via spacing in the core
-grid), slack (-5.4 ps setup, -7.5 ps hold), clocks (clock slew on one leaf
-net) and electrical (slew on 8 pins). The project's flat check misses the
-insertion and skew limits across the hierarchy, because the top's registers
-spread from about 480 to 670 ps and came out after the partitions'
-registers once routed. Every open item is listed with its figure in
-signoff/pending, and the runs are in runs/index.rst.
+RTL freeze: the RTL was frozen at commit 0326035. One change followed, the
+clean-window trap rule of the window-state unit (commit 9e11f84,
+runs/r13-clean-window-trap.rst), from a failing bench run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| operands per cycle | 3.0 | 3.0 | bench run workload (sign-off bench, r09) |
-| operand latency | 5 cycles at most | 5 | bench run workload |
-| swap reissue | 13 cycles at most | 13 | bench run workload |
+| operands per cycle | 3.0 | 3.0 | sign-off bench, workload run (r14 top, r09 partition) |
+| operand latency | 5 cycles at most | 5 | same |
+| swap reissue | 13 cycles at most | 13 | same |
 | setup slack, irf_part, SS, both modes | 0 | +112.4 ps | r09, sign-off |
 | hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | r09, sign-off |
-| DRC, LVS, electrical, irf_part | clean | pass | r09, sign-off |
-| DRC, irf_top | clean | 70 V6 spacing markers in the sampled windows | r11, sign-off |
-| IR drop, irf_top | 2.0% share of 3% | 1.168% VDD, 0.857% VSS (ideal supplies on the M9 pins) | r11, sign-off; checks/ir_split |
+| setup and hold slack, irf_top, every mode | 0 | met (sign-off slack passes) | r14, sign-off |
+| flat setup at SS, hold at FF, both levels | 0 | +12.08 ps, +8.04 ps | r14, checks/flat_timing |
+| insertion from the corner pin, SS | 595 ps | 583.5 ps | r14, checks/flat_timing |
+| skew across the hierarchy | 100 ps | 71.2 ps at SS, 66.1 ps at FF | r14, checks/flat_timing |
+| clock slew, irf_top, TT | 60 ps | met | r14, sign-off clocks |
+| slew, irf_top | 0.32 ns | 0.358 ns on 2 pins at SS, 0.325 ns on 1 at TT | r14, sign-off electrical |
 | IR drop, irf_part | 1.0% share of 3% | 0.985% | r09, sign-off |
-| setup slack, irf_top, SS, func | 0 | -5.4 ps (2 endpoints) | r11, sign-off and flat check |
-| hold slack, irf_top, FF | 0 | -7.5 ps (6 endpoints) | r11, sign-off and flat check |
-| slew, irf_top | 0.32 ns | 0.391 ns on 8 pins at SS | r11, sign-off |
-| insertion from the corner pin, SS | 595 ps | 667.6 ps (a top register) | r11, checks/flat_timing |
-| skew across the hierarchy | 100 ps | 147.3 ps at SS, 125.8 ps at FF | r11, checks/flat_timing |
-| insertion to a partition clock pin, SS | 330 ps of the 595 ps | 317.7 to 335.9 ps | r11, checks/flat_timing |
-| total placed cells | about 196,000 | 194,034 (7 x 25,759 + 13,721) | r09, r11 |
-| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl on r09 and r11 |
-| RVT share | 30% at least | 78.7% irf_part, 77.3% irf_top | checks/vt_report.tcl on r09 and r11 |
+| IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.823% VDD, 0.851% VSS | r14, sign-off with power sources at 43.2 um bumps |
+| power of the workload | | 134.9 mW top (17.97 mW a partition) | r14 and r09, sign-off |
+| DRC, LVS, irf_part | clean | pass | r09, sign-off |
+| DRC, LVS, irf_top | clean | pass (no V6 marker left) | r14, sign-off |
+| total placed cells | about 196,000 | 193,811 (7 x 25,759 + 13,498) | r09, r14 |
+| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl on r09 and r14 |
+| RVT share | 30% at least | 78.7% irf_part, 72.1% irf_top | checks/vt_report.tcl on r09 and r14 |
 | partition utilization | 54% | 53.4% | r09 |
-| channels between partitions | 12 um at most | 8.2 um | r11 |
-| die | 401.328 x 200.880 um, 80,619 um2 | as specified | r11 |
+| channels between partitions | 12 um at most | 8.2 um | r14 |
+| die | 401.328 x 200.880 um, 80,619 um2 | as specified | r14 |
 
 ## Use
 
