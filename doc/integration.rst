@@ -7,14 +7,14 @@ The register file is delivered as the hard macro ``irf_top``, 401.328 x
 north strip along its top edge and the window-state unit with the register
 port in the south-west slot. The chip reaches it at the pins on its four
 edges and at the bumps on its M9 supply straps. The partition ``irf_part``
-is signed off on run r09. The top is routed to GDS on run r11 and is not
+is signed off on run r09. The top is routed to GDS on run r14 and is not
 signed off (section Open items).
 
 Pins
 ----
 
 Every signal pin is on the die edge, on M5 at the north and south edges and
-on M4 at the east and west edges. The positions below are those of run r11,
+on M4 at the east and west edges. The positions below are those of run r14,
 in um from the south-west corner.
 
 .. list-table::
@@ -213,39 +213,39 @@ in ``func`` mode.
      - Run
    * - Insertion, latest sink
      - 595 at SS
-     - 667.6
-     - 448.9
-     - r11
+     - 583.5
+     - 382.7
+     - r14
    * - Earliest sink
      -
-     - 520.3
-     - 323.1
-     - r11
+     - 512.3
+     - 316.6
+     - r14
    * - Skew across the hierarchy
      - 100
-     - 147.3
-     - 125.8
-     - r11
+     - 71.2
+     - 66.1
+     - r14
    * - Partition clock pins
      - 330 at SS
-     - 317.7 to 335.9
-     - 207.5 to 221.7
-     - r11
+     - 309.9 to 328.2
+     - 201.0 to 215.1
+     - r14
    * - Mean of the top's registers, the reference of the port budgets
      -
-     - 622.5
-     - 400.2
-     - r11
+     - 557.1
+     - 359.1
+     - r14
    * - Mean of the partitions' registers
      -
-     - 547.7
-     - 341.1
-     - r11
+     - 537.8
+     - 334.2
+     - r14
    * - Mean of the SRAM clock pins
      -
-     - 576.7
-     - 357.3
-     - r11
+     - 566.7
+     - 350.4
+     - r14
 
 Resets
 ------
@@ -329,12 +329,12 @@ to the partition's is not in the figures.
      - 677 each
      - ``core_clk``
      - inverting
-     - r11
+     - r14
    * - 30, the top
      - 20
      - ``cfg_clk``
      - not inverting
-     - r11
+     - r14
 
 Register port
 -------------
@@ -425,16 +425,16 @@ given in percent of the 0.70 V supply.
      - 0.985%
      - 0.851%
      - r09
-   * - ``irf_top``, ideal supplies on its 19 M9 straps of each rail
+   * - ``irf_top``, fed from the bump pattern
      - 2.0%
-     - 1.168%
-     - 0.857%
-     - r11
-   * - ``irf_top`` fed from the bump pattern, and the sum with the partition
-     - 2.0%, 3%
-     - to be measured
-     - to be measured
-     -
+     - 0.823%
+     - 0.851%
+     - r14
+   * - Sum of the two levels
+     - 3%
+     - 1.808%
+     - 1.702%
+     - r09, r14
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ given in percent of the 0.70 V supply.
      - Run
    * - ``irf_top`` with its seven partitions
      - 134.9
-     - r11
+     - r14
    * - One ``irf_part``
      - 17.97
      - r09
@@ -538,18 +538,18 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - 78.7%
      - 30%
    * - ``irf_top``
-     - r11
+     - r14
      - 0
-     - 77.3%
+     - 72.1%
      - 30%
 
 Open items
 ----------
 
-The partition passes every sign-off check on run r09. The top's sign-off
-run on r11 fails four checks, and three items of the project's own checks
-are open. Each has a row in the project's list of open items, under the
-key below, with its figure and cause.
+The partition passes every sign-off check on run r09, with the RTL of run
+r13. The top's sign-off run on r14 passes every check but electrical, and
+the project's own checks pass. The open item has a row in the project's list
+of open items, under the key below, with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -557,22 +557,9 @@ key below, with its figure and cause.
 
    * - Key
      - Open item
-   * - ``irf_top:slack``
-     - setup at SS in ``func`` and hold at FF on a few of the top's own
-       paths (table below)
    * - ``irf_top:electrical``
-     - slew over 0.32 ns on long nets of the north strip
-   * - ``irf_top:drc``
-     - V6 spacing in the core grid's stacked vias
-   * - ``irf_top:clocks``
-     - clock slew at TT on the leaf net of one write-back history entry
-   * - ``own-flat-timing``
-     - the flat timing of both levels misses setup and hold on the endpoints
-       of ``irf_top:slack`` and on one partition scan input
-   * - ``own-skew``
-     - insertion and skew across the hierarchy (section Clocks)
-   * - ``own-ir-source``
-     - the top's drop from the bump pattern (section Power)
+     - slew over 0.32 ns at the far end of two repeaters that drive M7 over
+       a north partition
 
 .. list-table::
    :header-rows: 1
@@ -583,10 +570,10 @@ key below, with its figure and cause.
      - Flat check
      - Run
    * - Setup, ``func``, SS
-     - -5.4
-     - -5.44
-     - r11
+     - +12.1
+     - +12.08
+     - r14
    * - Hold, FF
-     - -7.5
-     - -7.46
-     - r11
+     - +10.8
+     - +8.04
+     - r14
