@@ -197,3 +197,25 @@ repeater can stand. The ECO's timing session repairs by sizing only, and its
 slew repair ran before the hold buffers. Not fixed in this run.
 
 The hand-off views were written from this run (``make handoff``, 30 files).
+
+After the sign-off run
+----------------------
+
+A slew step was added to the ECO's timing session: after hold repair, each
+buffer whose loads read over 288 ps at SS (the limit less 10%) is sized to
+BUFx12f. It ran once on the r14 trimmed database and routed to 0 violations,
+but it sized 186 buffers, not the 2 that sign-off had found, and among them
+it sized BUFx24 drivers down, reading up to 439.5 ps on loads that sign-off
+reads under the limit::
+
+   [INFO FLW-0996] eco: u_bypass/wire8170 (BUFx3_ASAP7_75t_L) drives 358.1 ps of slew, sized to BUFx12f_ASAP7_75t_L
+   [INFO FLW-0996] eco: max_cap7365 (BUFx24_ASAP7_75t_R) drives 439.5 ps of slew, sized to BUFx12f_ASAP7_75t_L
+   [INFO FLW-0997] eco: 186 buffers sized up for slew
+
+The script was then restricted to buffers weaker than x12, and the session
+stopped at its end because the script changed while it ran. Its database was
+set aside and the r14 database restored, so every figure above is r14's. The
+next run of the ECO stage uses the restricted step. The difference between
+the session's slew view (the SPEF from before hold repair, new nets without
+parasitics) and sign-off's needs to be understood before the step is
+trusted.

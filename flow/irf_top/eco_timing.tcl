@@ -10,6 +10,36 @@ global_route -start_incremental
 # global routes, which a routed database loaded from disk does not have (RSZ-0074).
 repair_timing -setup -setup_margin $::env(IRF_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(IRF_ECO_HOLD_MARGIN)
+
+# Buffers whose loads come within the margin of the slew limit at SS are sized up,
+# since this session cannot buffer. Repeaters that drive M7 over a north partition
+# read 0.358 ns against 0.32 ns at sign-off (r14).
+set slew_limit [expr {320.0 * (1.0 - $::env(IRF_ECO_SLEW_MARGIN) / 100.0)}]
+set strong [[ord::get_db] findMaster $::env(IRF_ECO_SLEW_BUFFER)]
+set sized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^BUFx([0-9]+)} [$master getName] -> drive] || $drive >= 12} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach edge {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $edge]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst > $slew_limit} {
+    utl::info FLW 996 [format "eco: %s (%s) drives %.1f ps of slew, sized to %s" [$inst getName] [$master getName] $worst [$strong getName]]
+    $inst swapMaster $strong
+    incr sized
+  }
+}
+utl::info FLW 997 "eco: $sized buffers sized up for slew"
 eco_legalize $before
 eco_route $before timing
 filler_placement $::env(FILL_CELLS)
