@@ -73,7 +73,9 @@ irf_top-place-report: irf_top-place
 	python3 $(IRF_TOP_SCRIPTS)/place_image.py $(IRF_TOP_WORK)/place_shapes.txt $(IRF_TOP_WORK)/place.png
 	cat $(IRF_TOP_WORK)/place_report.txt
 
+# the stand-in serves synthesis and placement only
 irf_top-cts: irf_top-place
+	$(if $(filter $(IRF_TOP_STANDIN),$(IRF_TOP_VIEWS)),$(error irf_top-cts: the tree is built on the hardened partition's views, run make irf_part-abstract first))
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/cts $(IRF_TOP_WORK)/cts.log \
 	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/place $(addprefix $(IRF_TOP_SCRIPTS)/,clock_tree.tcl post_cts.tcl) $(IRF_TOP_COMMON)/clock.tcl \
 	  -o $(IRF_TOP_RESULTS)/4_cts.odb \

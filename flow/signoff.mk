@@ -4,9 +4,12 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-part signoff-top
 
+# The partition's views are built by a make of their own: the top's makefile picks its
+# views when it is read, and on a clean checkout that is before the partition exists.
 # -k so that one level's failure still lets the other level and the project checks run.
 # The hand-off views are written after any verdict, and the verdict stays the exit status.
 signoff:
+	$(MAKE) irf_part-abstract
 	$(MAKE) -k signoff-part signoff-top checks; status=$$?; $(MAKE) handoff && exit $$status
 
 signoff-part: irf_part-abstract
