@@ -1,6 +1,8 @@
 # every level from a clean checkout to GDS, then the sign-off command on each and the
 # project's own checks; signoff/pending lists every miss
 SIGNOFF_OUT := build/signoff
+# a release run: make signoff SIGNOFF_FLAGS='--release --record'
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top
 
@@ -13,7 +15,7 @@ signoff:
 	$(MAKE) -k signoff-part signoff-top checks; status=$$?; $(MAKE) handoff && exit $$status
 
 signoff-part: irf_part-abstract
-	signoff run signoff/irf_part.toml -j 8 --out $(SIGNOFF_OUT)/irf_part
+	signoff run signoff/irf_part.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_part
 
 signoff-top: irf_part-abstract irf_top-eco
-	signoff run signoff/irf_top.toml -j 8 --out $(SIGNOFF_OUT)/irf_top
+	signoff run signoff/irf_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_top
