@@ -157,6 +157,36 @@ foreach {side name} {max setup min hold} {
   }
 }
 
+# Slew at every pin of both levels. Neither level's own sign-off sees the slew that a
+# top net brings to a partition's first cells.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_pins [dict create]
+foreach line [split $text "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+    error "unparsed slew line: $line"
+  }
+  if {![dict exists $slew_pins $pin] || $slew > [lindex [dict get $slew_pins $pin] 0]} {
+    dict set slew_pins $pin [list $slew $limit]
+  }
+}
+record slew_violations [dict size $slew_pins]
+if {[dict size $slew_pins]} {
+  set worst_pin ""
+  set worst_slew 0
+  dict for {pin entry} $slew_pins {
+    if {[lindex $entry 0] > $worst_slew} {
+      set worst_pin $pin
+      set worst_slew [lindex $entry 0]
+      set worst_limit [lindex $entry 1]
+    }
+  }
+  lappend failures [format "%d pins over the slew limit, worst %s at %s ps (limit %s)" \
+    [dict size $slew_pins] $worst_pin $worst_slew $worst_limit]
+}
+
 report_checks -path_delay max -group_path_count 10 -format end > $::env(FLAT_PATHS)
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(FLAT_PATHS)
 report_checks -path_delay max -format full_clock_expanded -fields {capacitance slew} -digits 2 >> $::env(FLAT_PATHS)

@@ -147,7 +147,7 @@ irf_top-eco: irf_top-final
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco $(IRF_TOP_WORK)/eco.log \
 	  -i $(IRF_TOP_STAMPS)/eco_extract $(IRF_TOP_ECO_COMMON) $(IRF_TOP_SCRIPTS)/eco_timing.tcl \
 	  -o $(IRF_TOP_ECO_RESULTS)/6_1_fill.odb \
-	  -- $(IRF_TOP_ECO) IRF_ECO_SLEW_MARGIN=10 IRF_ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
+	  -- $(IRF_TOP_ECO) IRF_ECO_SLEW_MARGIN=10 \
 	     RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=7_3_eco_timing run
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_WORK)/eco_final.log \
 	  -i $(IRF_TOP_STAMPS)/eco $(IRF_TOP_SCRIPTS)/pre_final.tcl $(IRF_TOP_PART_GDS) \
