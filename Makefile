@@ -105,7 +105,7 @@ PART_CORNERS := slow fast typical
 PART_ABSTRACT := $(PART_WORK)/abstract
 irf_part-abstract: irf_part-final
 	$(STAGE) $(PART_STAMPS)/abstract $(PART_WORK)/abstract.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/final $(COMMON_SCRIPTS)/abstract.sh $(COMMON_SCRIPTS)/abstract.tcl \
+	  -i $(PART_BASE) $(PART_STAMPS)/final $(addprefix $(COMMON_SCRIPTS)/,abstract.sh abstract.tcl liberty_limit.tcl) \
 	  -o $(addprefix $(PART_ABSTRACT)/irf_part_,$(addsuffix .lib,$(PART_CORNERS))) $(PART_ABSTRACT)/irf_part.lef \
 	  -- $(COMMON_SCRIPTS)/abstract.sh $(PART_RESULTS) $(PART_ABSTRACT) $(PART_CORNERS) -- $(PART_ORFS)
 

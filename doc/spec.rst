@@ -898,6 +898,16 @@ come from the north strip across the north row, so a partition input can
 travel about 330 um. Outputs travel as far and also pass the OR tree of the
 seven partitions before the crossbar register, and get 100 ps more outside.
 
+A partition's first cells see a top net's slew after a few micrometres of
+their own wire, so the kit's 320 ps limit applies at the partition pins. The
+partition's timing models state it as the maximum transition of every input,
+and the top's repair and sign-off then hold the top's nets to it. Nets that
+come to the partitions from far away (the write-back buses and indexes, which
+fan out to all seven over up to 330 um, and the scan inputs) need repeaters in
+the spine, the channels and the north strip. The partition's own constraints
+still assume a BUFx4 at each pin, so the slew at the first cells is judged
+only in the flat view (checks/flat_timing).
+
 Verification figures
 --------------------
 

@@ -9,3 +9,5 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(IRF_HANDOFF_LIB)
+source $::env(IRF_FLOW)/common/liberty_limit.tcl
+liberty_input_slew_limit $::env(IRF_HANDOFF_LIB) 320
