@@ -129,6 +129,8 @@ irf_top-final: irf_top-route
 # leaf drivers delayed and slew repaired on the final SPEF, the touched nets routed, an
 # extraction in a session of its own, then setup and hold repair on it, routing, the
 # final report and GDS. Sign-off reads this variant.
+# The ECO's own routing moved an untouched repeater's load from 285 to 324 ps (r15
+# trial), so its slew step sizes repeaters from 80% of the slew limit.
 IRF_TOP_ECO_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/eco
 .PHONY: irf_top-eco
 IRF_TOP_ECO = $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) IRF_ECO_RESULTS=$(IRF_TOP_ECO_RESULTS) \
@@ -147,7 +149,7 @@ irf_top-eco: irf_top-final
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco $(IRF_TOP_WORK)/eco.log \
 	  -i $(IRF_TOP_STAMPS)/eco_extract $(IRF_TOP_ECO_COMMON) $(IRF_TOP_SCRIPTS)/eco_timing.tcl \
 	  -o $(IRF_TOP_ECO_RESULTS)/6_1_fill.odb \
-	  -- $(IRF_TOP_ECO) IRF_ECO_SLEW_MARGIN=10 \
+	  -- $(IRF_TOP_ECO) IRF_ECO_SLEW_MARGIN=20 \
 	     RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=7_3_eco_timing run
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_WORK)/eco_final.log \
 	  -i $(IRF_TOP_STAMPS)/eco $(IRF_TOP_SCRIPTS)/pre_final.tcl $(IRF_TOP_PART_GDS) \
