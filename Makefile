@@ -30,6 +30,8 @@ PART_RTL := $(addprefix $(ROOT)/rtl/,irf_part.v irf_part_window.v irf_part_swap.
 PART_BASE := $(PART_CONFIG) $(ROOT)/constraints/irf_part.sdc $(PLATFORM_STAMP) $(ROOT)/flow/common/checks.tcl
 PART_SCRIPTS := $(ROOT)/flow/irf_part
 COMMON_SCRIPTS := $(ROOT)/flow/common
+# the shared scripts that the partition's stages source
+PART_COMMON := $(addprefix $(COMMON_SCRIPTS)/,checks.tcl pins.tcl clock.tcl scan.tcl)
 
 .PHONY: irf_part-synth irf_part-floorplan irf_part-place irf_part-cts irf_part-grt irf_part-route irf_part-final irf_part-abstract
 
@@ -47,13 +49,13 @@ irf_part-synth: $(PLATFORM_STAMP)
 
 irf_part-floorplan: irf_part-synth
 	$(STAGE) $(PART_STAMPS)/floorplan $(PART_WORK)/floorplan.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/synth $(COMMON_SCRIPTS) $(addprefix $(PART_SCRIPTS)/,scan_swap.tcl pins.tcl macros.tcl pdn.tcl post_pdn.tcl) \
+	  -i $(PART_BASE) $(PART_STAMPS)/synth $(PART_COMMON) $(addprefix $(PART_SCRIPTS)/,scan_swap.tcl pins.tcl macros.tcl pdn.tcl post_pdn.tcl) \
 	  -o $(PART_RESULTS)/2_floorplan.odb \
 	  -- $(PART_ORFS) do-floorplan
 
 irf_part-place: irf_part-floorplan
 	$(STAGE) $(PART_STAMPS)/place $(PART_WORK)/place.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/floorplan $(COMMON_SCRIPTS) $(addprefix $(PART_SCRIPTS)/,scan_stitch.tcl post_resize.tcl post_place.tcl) \
+	  -i $(PART_BASE) $(PART_STAMPS)/floorplan $(PART_COMMON) $(addprefix $(PART_SCRIPTS)/,scan_stitch.tcl post_resize.tcl post_place.tcl) \
 	  -o $(PART_RESULTS)/3_place.odb \
 	  -- $(PART_ORFS) do-place
 	$(STAGE) $(PART_STAMPS)/place_report $(PART_WORK)/place_report.log \
@@ -64,7 +66,7 @@ irf_part-place: irf_part-floorplan
 
 irf_part-cts: irf_part-place
 	$(STAGE) $(PART_STAMPS)/cts $(PART_WORK)/cts.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/place $(COMMON_SCRIPTS) $(addprefix $(PART_SCRIPTS)/,pre_cts.tcl post_cts.tcl) \
+	  -i $(PART_BASE) $(PART_STAMPS)/place $(PART_COMMON) $(addprefix $(PART_SCRIPTS)/,pre_cts.tcl post_cts.tcl) \
 	  -o $(PART_RESULTS)/4_cts.odb \
 	  -- $(PART_ORFS) do-cts
 	$(STAGE) $(PART_STAMPS)/cts_report $(PART_WORK)/cts_report.log \
@@ -79,19 +81,19 @@ PART_CTS_FLOOR := -10 0
 # global routing stops on overflow, so detailed routing never starts from a congested guide
 irf_part-grt: irf_part-cts
 	$(STAGE) $(PART_STAMPS)/grt $(PART_WORK)/grt.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/cts_report $(COMMON_SCRIPTS) \
+	  -i $(PART_BASE) $(PART_STAMPS)/cts_report $(PART_COMMON) \
 	  -o $(PART_RESULTS)/5_1_grt.odb \
 	  -- $(PART_ORFS) do-5_1_grt
 
 irf_part-route: irf_part-grt
 	$(STAGE) $(PART_STAMPS)/route $(PART_WORK)/route.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/grt $(COMMON_SCRIPTS) \
+	  -i $(PART_BASE) $(PART_STAMPS)/grt $(PART_COMMON) \
 	  -o $(PART_RESULTS)/5_route.odb \
 	  -- $(PART_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 irf_part-final: irf_part-route
 	$(STAGE) $(PART_STAMPS)/final $(PART_WORK)/final.log \
-	  -i $(PART_BASE) $(PART_STAMPS)/route $(COMMON_SCRIPTS) \
+	  -i $(PART_BASE) $(PART_STAMPS)/route $(PART_COMMON) \
 	  -o $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.spef \
 	  -- $(PART_ORFS) do-finish do-gds
 	$(STAGE) $(PART_STAMPS)/final_report $(PART_WORK)/final_report.log \
