@@ -3,9 +3,10 @@ Lannion-IRF design review
 
 The table keeps the faults found by the review of the plan, of the later
 change to the register-port crossing (R10) and of the top's register clock
-structure (R11 to R15), and a case of the first review that was left
-without an answer (R16), each with its failing case, its severity, the fix
-and the bench run or flow run that covers it. The clock structure was
+structure (R11 to R15), a case of the first review that was left
+without an answer (R16), and a gap in the budgets between the levels that the
+flat check showed after run r14 (R17), each with its failing case, its
+severity, the fix and the bench run or flow run that covers it. The clock structure was
 reviewed by one reader who had no part in it and had the requirements, the
 specification and the figures of run r11.
 
@@ -232,3 +233,17 @@ specification and the figures of run r11.
        Changed after RTL freeze (runs/r13-clean-window-trap.rst).
      - Bench run cleanwin, which fails on the frozen RTL and passes on the
        changed one, in sign-off's bench and gatesim at both levels.
+   * - R17
+     - The port budgets bound only timing at the partition pins. The
+       partition's timing model had no slew limit and its constraints assume
+       a BUFx4 at each pin, so neither level's repair or sign-off saw the slew
+       that a top net brings to the partitions' first cells. In the flat view
+       of r14, 509 pins read over 320 ps at SS, the worst 893 ps at the hold
+       buffer behind ``wb0_data[52]`` of partition 0, driven by one BUFx24
+       across five partitions.
+     - serious
+     - The partition's timing models state the kit's 320 ps as the maximum
+       transition of every input, so the top repairs its nets to it and its
+       sign-off checks it (specification, Port budgets between the levels).
+     - The flat check's slew count at SS and FF (checks/flat_timing), and
+       the top's sign-off electrical check.
