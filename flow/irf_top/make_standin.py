@@ -149,7 +149,8 @@ def pin_timing(name, direction, timing):
     if name == "core_clk":
         return ["      clock : true ;", "      capacitance : 2.0 ;"]
     if direction == "input":
-        lines = ["      capacitance : 0.8 ;"]
+        # the kit's slew limit, as the hardened partition's views state it
+        lines = ["      capacitance : 0.8 ;", "      max_transition : 320 ;"]
         for kind in ("setup", "hold"):
             value = timing[kind]
             lines += [
