@@ -1,7 +1,8 @@
 # every level from a clean checkout to GDS, then the sign-off command on each and the
 # project's own checks; signoff/pending lists every miss
 SIGNOFF_OUT := build/signoff
-# a release run: make signoff SIGNOFF_FLAGS='--release --record'
+# A release run is make signoff SIGNOFF_FLAGS=--release. It compares the figures with
+# runs/signoff.csv, which a run of its own writes (--record).
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top

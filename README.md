@@ -81,7 +81,7 @@ SIGNOFF PASS at both levels signs the design off.
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
 | `make irf_part-final`, `make irf_part-abstract` | the partition to GDS, and its views for the top (LEF, one Liberty file a corner) |
 | `make irf_top-final` | the top to GDS on the partition's views |
-| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO stage), the sign-off run of each, `make checks`, then `make handoff`; `SIGNOFF_FLAGS='--release --record'` makes it a release run |
+| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO stage), the sign-off run of each, `make checks`, then `make handoff`; `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with runs/signoff.csv |
 | `make handoff` | the views for chip integration from both levels' final databases into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
 | `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with slew, skew and insertion across the hierarchy |
 | `make checks-bad` | each own check, and the hand-off's input and GDS checks, once on a bad input, where it must fail |
