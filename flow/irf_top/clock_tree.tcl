@@ -115,6 +115,29 @@ foreach column {0 1 2 3} {
   lappend column_nets [clock_buffer clock_column_$column [lindex $columns $column] $spine_middle $half]
 }
 
+# The partitions leave the north risers no layer below M7, and the router takes them up
+# the channels. One riser of about 190 um reached its tap 150 ps after the spine (r15),
+# so each gets a repeater halfway up a channel of its own: the one west of its partition,
+# the die's west margin for the first.
+set north_boxes {}
+foreach item $partitions {
+  lassign $item px py iterm orient
+  if {$orient eq "MX"} continue
+  set box [[$iterm getInst] getBBox]
+  lappend north_boxes [lmap edge [list [$box xMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}]
+}
+if {[llength $north_boxes] != 4} {
+  utl::error FLW 979 "clock tree: [llength $north_boxes] north partitions, expected 4"
+}
+set channels {}
+set previous 0.0
+foreach box [lsort -real -index 0 $north_boxes] {
+  lassign $box west east north_top
+  lappend channels [expr {($previous + $west) / 2}]
+  set previous $east
+}
+set channel_y [expr {($spine_high + $north_top) / 2}]
+
 # leaves at the partition clock pins, and taps for the top's registers beside them
 set taps {}
 set north_taps {}
@@ -131,9 +154,10 @@ foreach column {0 1 2 3} {
     move_sink $iterm $leaf
   }
   lappend spine_taps [clock_buffer clock_spine_$column [expr {$x + 3.0}] $spine_middle $column_net]
-  # The riser over the north partition gets a driver of its own: on the column net it
-  # grew by 27 to 62 ps from placement estimates to routing (r11).
+  # The riser gets a driver of its own: on the column net it grew by 27 to 62 ps from
+  # placement estimates to routing (r11).
   set riser [clock_buffer clock_riser_$column [expr {$x - 3.0}] $spine_middle $column_net]
+  set riser [clock_buffer clock_channel_$column [lindex $channels $column] $channel_y $riser]
   lappend north_taps [clock_buffer clock_north_$column $x [expr {[ord::dbu_to_microns [$die yMax]] - 2.7}] $riser]
 }
 set slot_tap [clock_buffer clock_slot [lindex $columns 0] [expr {$spine_low - 1.62}] [lindex $column_nets 0]]
