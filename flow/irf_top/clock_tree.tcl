@@ -116,9 +116,10 @@ foreach column {0 1 2 3} {
 }
 
 # The partitions leave the north risers no layer below M7, and the router takes them up
-# the channels. One riser of about 190 um reached its tap 150 ps after the spine (r15),
-# so each gets a repeater halfway up a channel of its own: the one west of its partition,
-# the die's west margin for the first.
+# the channels. One riser of about 190 um reached its tap 150 ps after the spine (r15).
+# Each half of the H-tree stands at the channel between its two north partitions, so its
+# two risers start there, a stage earlier than the columns, and go up that channel with
+# a repeater halfway.
 set north_boxes {}
 foreach item $partitions {
   lassign $item px py iterm orient
@@ -129,14 +130,9 @@ foreach item $partitions {
 if {[llength $north_boxes] != 4} {
   utl::error FLW 979 "clock tree: [llength $north_boxes] north partitions, expected 4"
 }
-set channels {}
-set previous 0.0
-foreach box [lsort -real -index 0 $north_boxes] {
-  lassign $box west east north_top
-  lappend channels [expr {($previous + $west) / 2}]
-  set previous $east
-}
-set channel_y [expr {($spine_high + $north_top) / 2}]
+lassign [lsort -real -index 0 $north_boxes] box0 box1 box2 box3
+set channels [list [expr {([lindex $box0 1] + [lindex $box1 0]) / 2}] [expr {([lindex $box2 1] + [lindex $box3 0]) / 2}]]
+set channel_y [expr {($spine_high + [lindex $box0 2]) / 2}]
 
 # leaves at the partition clock pins, and taps for the top's registers beside them
 set taps {}
@@ -156,8 +152,11 @@ foreach column {0 1 2 3} {
   lappend spine_taps [clock_buffer clock_spine_$column [expr {$x + 3.0}] $spine_middle $column_net]
   # The riser gets a driver of its own: on the column net it grew by 27 to 62 ps from
   # placement estimates to routing (r11).
-  set riser [clock_buffer clock_riser_$column [expr {$x - 3.0}] $spine_middle $column_net]
-  set riser [clock_buffer clock_channel_$column [lindex $channels $column] $channel_y $riser]
+  set half [expr {$column / 2}]
+  set channel [lindex $channels $half]
+  set offset [expr {$column % 2 ? 1.0 : -1.0}]
+  set riser [clock_buffer clock_riser_$column $channel [expr {$spine_middle + $offset}] [lindex [list $west_half $east_half] $half]]
+  set riser [clock_buffer clock_channel_$column $channel [expr {$channel_y + 2.0 * $offset}] $riser]
   lappend north_taps [clock_buffer clock_north_$column $x [expr {[ord::dbu_to_microns [$die yMax]] - 2.7}] $riser]
 }
 set slot_tap [clock_buffer clock_slot [lindex $columns 0] [expr {$spine_low - 1.62}] [lindex $column_nets 0]]
