@@ -153,3 +153,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router
      - 1,856
      - r14-top-clock-structure
+   * - r15
+     - irf_top, 7 threads, partition views with an input slew limit
+     - GDS after the clock trim and timing ECO; flat check, no sign-off run
+     - +3.3 flow (-42.6 before the ECO)
+     - 0
+     - -1.6 flow at FF (-28.4 before the ECO)
+     - 0
+     - 0 router after the ECO (1 before)
+     - 1,987
+     - r15-partition-pin-slew
