@@ -14,8 +14,8 @@ Pins
 ----
 
 Every signal pin is on the die edge, on M5 at the north and south edges and
-on M4 at the east and west edges. The positions below are those of run r14,
-in um from the south-west corner.
+on M4 at the east and west edges. The positions below are those of runs r14
+and r16, which are equal, in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -213,39 +213,39 @@ in ``func`` mode.
      - Run
    * - Insertion, latest sink
      - 595 at SS
-     - 583.5
-     - 382.7
-     - r14
+     - 581.8
+     - 361.5
+     - r16
    * - Earliest sink
      -
-     - 512.3
-     - 316.6
-     - r14
+     - 519.5
+     - 324.4
+     - r16
    * - Skew across the hierarchy
      - 100
-     - 71.2
-     - 66.1
-     - r14
+     - 62.3
+     - 37.1
+     - r16
    * - Partition clock pins
      - 330 at SS
-     - 309.9 to 328.2
-     - 201.0 to 215.1
-     - r14
+     - 319.8 to 331.6
+     - 208.8 to 217.8
+     - r16
    * - Mean of the top's registers, the reference of the port budgets
      -
-     - 557.1
-     - 359.1
-     - r14
+     - 543.6
+     - 341.9
+     - r16
    * - Mean of the partitions' registers
      -
-     - 537.8
-     - 334.2
-     - r14
+     - 545.4
+     - 339.8
+     - r16
    * - Mean of the SRAM clock pins
      -
-     - 566.7
-     - 350.4
-     - r14
+     - 574.4
+     - 356.0
+     - r16
 
 Resets
 ------
@@ -319,22 +319,22 @@ to the partition's is not in the figures.
      - 851
      - ``core_clk``
      - inverting
-     - r09
+     - r09, r16
    * - 4t + 1 to 4t + 3
      - 850
      - ``core_clk``
      - not inverting
-     - r09
+     - r09, r16
    * - 28 and 29, the top
      - 677 each
      - ``core_clk``
      - inverting
-     - r14
+     - r16
    * - 30, the top
      - 20
      - ``cfg_clk``
      - not inverting
-     - r14
+     - r16
 
 Register port
 -------------
@@ -533,14 +533,14 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - RVT share
      - RVT at least
    * - ``irf_part``
-     - r09
+     - r09, r16
      - 0
      - 78.7%
      - 30%
    * - ``irf_top``
-     - r14
+     - r16
      - 0
-     - 72.1%
+     - 72.7%
      - 30%
 
 Open items

@@ -637,38 +637,47 @@ top's own leaf clusters. ``cfg_clk`` has a small tree in the west region only.
 
    * - Budget at SS
      - ps
-     - Run r14, late-derated
+     - Run r16, late-derated
    * - Insertion from the corner pin to a partition clock pin
      - 330
-     - 309.9 to 328.2
+     - 319.8 to 331.6
    * - Insertion inside a partition
      - 220
      - 202.6 to 250.5 (run r09)
    * - Reserve
      - 45
-     - 11.5
+     - 13.2
    * - Insertion, the specification's limit
      - 595
-     - 583.5
+     - 581.8
    * - Skew inside a partition
      - 40
      - 48.2 (run r09)
    * - Skew between partition clock pins
      - 30
-     - 18.4
+     - 11.7
    * - Skew of the top's registers against the partitions' mean
      - 30
-     - 19.3
+     - 1.8
    * - Skew across the hierarchy, the specification's limit
      - 100
-     - 71.2
+     - 62.3
+
+The partition clock pins of run r16 reach 331.6 ps, 1.6 ps over their
+budget, since the H-tree's halves also drive the north risers. The reserve
+covers it.
 
 The top's own registers are clocked by a structure of their own, below three
 kinds of tap: one on the north strip and one in the spine for each column of
-partitions, and one in the south-west slot. Each tap is driven by its
-column's H-tree buffer, in parallel with the partition leaves, so the top's
-registers and the partitions share the path from the corner pin to the
-column.
+partitions, and one in the south-west slot. The spine and slot taps are
+driven by their column's H-tree buffer, in parallel with the partition
+leaves. The north partitions leave a riser no layer below M7, and the router
+takes the risers up the channels between them, so each north tap is driven
+from its half of the H-tree, a stage earlier, by a riser driver at the half
+and a repeater halfway up the channel between the two north partitions of
+that half. A riser of about 190 um in one run without a repeater, routed on
+M2 and M3 through a crowded channel, reached its tap 150 ps after the spine
+(run r15).
 
 Every register of the top is driven by a leaf driver, either a clock gate or
 a plain buffer, which drives at most 16 registers inside a box of 20 um. A
@@ -693,12 +702,11 @@ its input. This step works on placement estimates, so it aims 29 ps early,
 the growth of the top's clock wires from placement estimates to routing in
 run r11. On the routed database the clock nets are extracted, and each leaf
 driver whose registers are still more than 8 ps early gets a chain of delay
-buffers, one for each 22 ps, before timing repair. In run r14 the routed
-top's registers came within -17 and +39 ps of the aim. The late ones hang
-on the north taps of columns 1 and 2, whose routed subtrees grew about 45
-ps more than the others and had no delay stage to remove. The earliest sink
-is a partition register (512.3 ps late-derated) and the latest a history
-register on the north tap of column 2 (583.5 ps), so skew is 71.2 ps at SS.
+buffers, one for each 22 ps, before timing repair. In run r16 every routed
+register of the top came before the aim of 515.4 ps (462.8 to 506.3 ps), and
+the trim brought them to 487.7 to 523.7 ps. The earliest sink is a top
+register (519.5 ps late-derated) and the latest an SRAM clock pin in a
+partition (581.8 ps), so skew is 62.3 ps at SS and 37.1 ps at FF.
 The timing view's minimum clock tree path is early-derated and its maximum
 late-derated, so their middle is close to the underated mean.
 
