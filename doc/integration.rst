@@ -7,8 +7,8 @@ The register file is delivered as the hard macro ``irf_top``, 401.328 x
 north strip along its top edge and the window-state unit with the register
 port in the south-west slot. The chip reaches it at the pins on its four
 edges and at the bumps on its M9 supply straps. The partition ``irf_part``
-is signed off on run r09. The top is routed to GDS on run r14 and is not
-signed off (section Open items).
+is signed off on runs r09 and r16. The top is routed to GDS on run r17
+(section Open items).
 
 Pins
 ----
@@ -486,7 +486,9 @@ each file with its level, kind, corner or mode and source database. It fails
 if an input is missing or a step fails, and then leaves neither a MANIFEST
 nor a partial folder behind. ``make signoff`` ends with it. Each timing
 session loads one corner. Times are in ps and capacitances in fF, as in the
-kit's Liberty files.
+kit's Liberty files. The timing models of both levels state the kit's 320 ps
+as the maximum transition of every input. The current set of 30 files was
+made from the partition of runs r09 and r16 and the top of run r17.
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +572,10 @@ of open items, under the key below, with its figure and cause.
      - Flat check
      - Run
    * - Setup, ``func``, SS
-     - +12.1
-     - +12.08
-     - r14
+     - +15.5
+     - +15.46
+     - r17
    * - Hold, FF
-     - +10.8
+     - +13.5
      - +8.04
-     - r14
+     - r17

@@ -163,3 +163,23 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router after the ECO (1 before)
      - 1,987
      - r15-partition-pin-slew
+   * - r16
+     - both levels from a clean clone; irf_top with channel risers
+     - GDS after the clock trim and timing ECO; partition sign-off, top sign-off stopped after 19 checks
+     - +9.0 flow (-4.3 before the ECO)
+     - 0
+     - +12.3 flow at FF
+     - 0
+     - 0 router
+     - 1,953
+     - r16-channel-risers
+   * - r17
+     - irf_top, r16 with channel repeaters in the ECO
+     - GDS after a new timing phase of the ECO; sign-off
+     - +15.5 sign-off
+     - 0
+     - +13.5 sign-off
+     - 0 (r16's global route)
+     - 0 router
+     - 1,958
+     - r17-channel-repeaters
