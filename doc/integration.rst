@@ -548,20 +548,14 @@ refers to the register clock pin nearest the mean arrival at that corner.
 Open items
 ----------
 
-The partition passes every sign-off check on run r09, with the RTL of run
-r13. The top's sign-off run on r14 passes every check but electrical, and
-the project's own checks pass. The open item has a row in the project's list
-of open items, under the key below, with its figure and cause.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Key
-     - Open item
-   * - ``irf_top:electrical``
-     - slew over 0.32 ns at the far end of two repeaters that drive M7 over
-       a north partition
+The partition passes every sign-off check on run r16, built from a clean
+clone, as on run r09. On the top of run r17 sign-off's electrical, slack,
+clocks, routing and placement checks pass, as do the project's own checks,
+and the project's list of open items is empty. A full sign-off run on r17
+had passed 20 checks when this revision was written, with none failed; its
+routing, power, bench, ir, gatesim, mutants and drc checks had not finished,
+so the top has no complete sign-off run on this revision. Every figure of
+the top in these notes that names run r14 was not measured again on r17.
 
 .. list-table::
    :header-rows: 1

@@ -175,7 +175,7 @@ runs use stand-in views of the partition unless the row says otherwise.
      - r16-channel-risers
    * - r17
      - irf_top, r16 with channel repeaters in the ECO
-     - GDS after a new timing phase of the ECO; sign-off
+     - GDS after a new timing phase of the ECO; sign-off, 20 checks passed and 7 unfinished
      - +15.5 sign-off
      - 0
      - +13.5 sign-off

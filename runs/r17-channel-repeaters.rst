@@ -72,5 +72,9 @@ The flat check passed every session::
      - 581.8, 62.3, 37.1 ps
      - 581.3, 63.7, 40.5 ps
 
-A full sign-off run on r17 was started after these; its outcome is given in
-the run table.
+A full sign-off run on r17 was started after these. When this record was
+written it had passed 20 checks (lock, placement, size, design, structure,
+equiv, grid, crossings, macros, rtl, lvs, electrical, parasitics, slack,
+corners, clocks, constrained, exceptions, sdc and coverage), with none
+failed, and its routing, power, bench, ir, gatesim, mutants and drc checks
+had not finished.
