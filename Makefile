@@ -24,7 +24,9 @@ PART_WORK := $(ROOT)/build/irf_part
 PART_CONFIG := $(ROOT)/flow/irf_part/config.mk
 PART_RESULTS := $(PART_WORK)/results/asap7/irf_part/base
 PART_STAMPS := $(PART_WORK)/stamps
-PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
+# ORFS gets several goals for one stage with no order among them, so it runs at -j1 under
+# any outer -j
+PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
   WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(PART_OVERRIDES)
 PART_RTL := $(addprefix $(ROOT)/rtl/,irf_part.v irf_part_window.v irf_part_swap.v irf_sram_64x64.v irf_clock_gate.v irf_sync.v irf_sync_clear.v)
 PART_BASE := $(PART_CONFIG) $(ROOT)/constraints/irf_part.sdc $(PLATFORM_STAMP) $(ROOT)/flow/common/checks.tcl

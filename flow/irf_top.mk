@@ -20,7 +20,8 @@ IRF_TOP_VIEWS := $(if $(wildcard $(IRF_TOP_ABSTRACT)/irf_part.lef),$(IRF_TOP_ABS
 # DFFHQx4 has no scan twin.
 IRF_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-IRF_TOP_ORFS = $(MAKE) --no-print-directory -f $(IRF_TOP_FLOW_HOME)/Makefile FLOW_HOME=$(IRF_TOP_FLOW_HOME) \
+# at -j1, as the partition's flow
+IRF_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(IRF_TOP_FLOW_HOME)/Makefile FLOW_HOME=$(IRF_TOP_FLOW_HOME) \
   DESIGN_CONFIG=$(IRF_TOP_CONFIG) WORK_HOME=$(IRF_TOP_WORK) NUM_CORES=4 \
   'DONT_USE_CELLS=$(IRF_TOP_DONT_USE)' IRF_PART_DIR=$(IRF_TOP_VIEWS) $(IRF_TOP_OVERRIDES)
 
