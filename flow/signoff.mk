@@ -10,10 +10,12 @@ SIGNOFF_FLAGS ?=
 # The partition's views are built by a make of their own: the top's makefile picks its
 # views when it is read, and on a clean checkout that is before the partition exists.
 # -k so that one level's failure still lets the other level and the project checks run.
-# The hand-off views are written after any verdict, and the verdict stays the exit status.
+# The project checks read both levels' final databases and sign-off reports, so they start
+# only once both runs have ended. The hand-off views are written after any verdict, and the
+# verdict stays the exit status.
 signoff:
 	$(MAKE) irf_part-abstract
-	$(MAKE) -k signoff-part signoff-top checks; status=$$?; $(MAKE) handoff && exit $$status
+	$(MAKE) -k signoff-part signoff-top; status=$$?; $(MAKE) -k checks || status=1; $(MAKE) handoff && exit $$status
 
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_part
