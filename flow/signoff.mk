@@ -9,13 +9,17 @@ SIGNOFF_FLAGS ?=
 
 # The partition's views are built by a make of their own: the top's makefile picks its
 # views when it is read, and on a clean checkout that is before the partition exists.
-# -k so that one level's failure still lets the other level and the project checks run.
-# The project checks read both levels' final databases and sign-off reports, so they start
-# only once both runs have ended. The hand-off views are written after any verdict, and the
-# verdict stays the exit status.
+# The partition's sign-off runs while the top is built. The top's run starts after both,
+# since its levels, power and ir checks read the partition's report, and the project checks
+# after that, since they read both levels' final databases and reports. -k and the status
+# let every later step run after a failure. The hand-off views are written after any verdict,
+# and the verdict stays the exit status.
 signoff:
 	$(MAKE) irf_part-abstract
-	$(MAKE) -k signoff-part signoff-top; status=$$?; $(MAKE) -k checks || status=1; $(MAKE) handoff && exit $$status
+	$(MAKE) -k signoff-part irf_top-eco; status=$$?; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff && exit $$status
 
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_part
