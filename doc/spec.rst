@@ -637,33 +637,33 @@ top's own leaf clusters. ``cfg_clk`` has a small tree in the west region only.
 
    * - Budget at SS
      - ps
-     - Run r16, late-derated
+     - Run r18, late-derated
    * - Insertion from the corner pin to a partition clock pin
      - 330
-     - 319.8 to 331.6
+     - 315.2 to 331.1
    * - Insertion inside a partition
      - 220
      - 202.6 to 250.5 (run r09)
    * - Reserve
      - 45
-     - 13.2
+     - 13.7
    * - Insertion, the specification's limit
      - 595
-     - 581.8
+     - 581.3
    * - Skew inside a partition
      - 40
      - 48.2 (run r09)
    * - Skew between partition clock pins
      - 30
-     - 11.7
+     - 15.9
    * - Skew of the top's registers against the partitions' mean
      - 30
-     - 1.8
+     - 3.3
    * - Skew across the hierarchy, the specification's limit
      - 100
-     - 62.3
+     - 63.7
 
-The partition clock pins of run r16 reach 331.6 ps, 1.6 ps over their
+The partition clock pins of run r18 reach 331.1 ps, 1.1 ps over their
 budget, since the H-tree's halves also drive the north risers. The reserve
 covers it.
 

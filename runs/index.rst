@@ -183,3 +183,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router
      - 1,958
      - r17-channel-repeaters
+   * - r18
+     - both levels from a clean checkout by ``make signoff``; release 1.0
+     - GDS of both levels; sign-off and release run of each level
+     - +15.5 sign-off, irf_top (+112.4 irf_part)
+     - 0
+     - +13.5 sign-off, irf_top (+8.0 irf_part)
+     - 0
+     - 0 router, 0 deck
+     - 1,958 irf_top, 3,326 irf_part
+     - r18-clean-checkout

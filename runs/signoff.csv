@@ -23,16 +23,16 @@ irf_top,bench_operands_per_cycle,3
 irf_top,bench_swap_reissue_cycles,13
 irf_top,bench_workload_end_ns,4250
 irf_top,bench_workload_start_ns,500
-irf_top,cell_area_um2,1856.19
+irf_top,cell_area_um2,1957.64
 irf_top,core_area_um2,80402.1
 irf_top,die_area_um2,80618.8
 irf_top,excepted_endpoints,1100
 irf_top,exceptions,13
-irf_top,hold_slack_ns,0.010772
+irf_top,hold_slack_ns,0.013541
 irf_top,max_delays_ns,1.25
 irf_top,period_ns,1.25
-irf_top,power_mw,134.857
-irf_top,setup_slack_ns,0.012077
+irf_top,power_mw,135.401
+irf_top,setup_slack_ns,0.01546
 irf_top,synth_cells,7911
 irf_top,timed_endpoints,8562
-irf_top,wire_length_um,369678
+irf_top,wire_length_um,374799
