@@ -6,16 +6,16 @@ The register file is delivered as the hard macro ``irf_top``, 401.328 x
 ``irf_part`` of 90.72 x 79.38 um in two rows, the spine between them, a
 north strip along its top edge and the window-state unit with the register
 port in the south-west slot. The chip reaches it at the pins on its four
-edges and at the bumps on its M9 supply straps. The partition ``irf_part``
-is signed off on runs r09 and r16. The top is routed to GDS on run r17
-(section Open items).
+edges and at the bumps on its M9 supply straps. Both levels are signed off
+on run r18, built by ``make signoff`` from a clean checkout, whose release
+runs are release 1.0 (section Open items).
 
 Pins
 ----
 
 Every signal pin is on the die edge, on M5 at the north and south edges and
 on M4 at the east and west edges. The positions below are those of runs r14
-and r16, which are equal, in um from the south-west corner.
+to r18, which are equal, in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -213,39 +213,39 @@ in ``func`` mode.
      - Run
    * - Insertion, latest sink
      - 595 at SS
-     - 581.8
-     - 361.5
-     - r16
+     - 581.3
+     - 361.4
+     - r18
    * - Earliest sink
      -
-     - 519.5
-     - 324.4
-     - r16
+     - 517.6
+     - 320.9
+     - r18
    * - Skew across the hierarchy
      - 100
-     - 62.3
-     - 37.1
-     - r16
+     - 63.7
+     - 40.5
+     - r18
    * - Partition clock pins
      - 330 at SS
-     - 319.8 to 331.6
-     - 208.8 to 217.8
-     - r16
+     - 315.2 to 331.1
+     - 205.3 to 217.7
+     - r18
    * - Mean of the top's registers, the reference of the port budgets
      -
-     - 543.6
-     - 341.9
-     - r16
+     - 539.3
+     - 338.7
+     - r18
    * - Mean of the partitions' registers
      -
-     - 545.4
-     - 339.8
-     - r16
+     - 542.6
+     - 337.7
+     - r18
    * - Mean of the SRAM clock pins
      -
-     - 574.4
-     - 356.0
-     - r16
+     - 571.6
+     - 353.9
+     - r18
 
 Resets
 ------
@@ -319,22 +319,22 @@ to the partition's is not in the figures.
      - 851
      - ``core_clk``
      - inverting
-     - r09, r16
+     - r09, r18
    * - 4t + 1 to 4t + 3
      - 850
      - ``core_clk``
      - not inverting
-     - r09, r16
+     - r09, r18
    * - 28 and 29, the top
      - 677 each
      - ``core_clk``
      - inverting
-     - r16
+     - r18
    * - 30, the top
      - 20
      - ``cfg_clk``
      - not inverting
-     - r16
+     - r18
 
 Register port
 -------------
@@ -424,17 +424,17 @@ given in percent of the 0.70 V supply.
      - 1.0%
      - 0.985%
      - 0.851%
-     - r09
+     - r18
    * - ``irf_top``, fed from the bump pattern
      - 2.0%
-     - 0.823%
-     - 0.851%
-     - r14
+     - 0.803%
+     - 0.801%
+     - r18
    * - Sum of the two levels
      - 3%
-     - 1.808%
-     - 1.702%
-     - r09, r14
+     - 1.788%
+     - 1.652%
+     - r18
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +444,11 @@ given in percent of the 0.70 V supply.
      - mW
      - Run
    * - ``irf_top`` with its seven partitions
-     - 134.9
-     - r14
+     - 135.4
+     - r18
    * - One ``irf_part``
      - 17.97
-     - r09
+     - r18
 
 Routing layers
 --------------
@@ -488,7 +488,7 @@ nor a partial folder behind. ``make signoff`` ends with it. Each timing
 session loads one corner. Times are in ps and capacitances in fF, as in the
 kit's Liberty files. The timing models of both levels state the kit's 320 ps
 as the maximum transition of every input. The current set of 30 files was
-made from the partition of runs r09 and r16 and the top of run r17.
+made by ``make signoff`` on run r18.
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +535,12 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - RVT share
      - RVT at least
    * - ``irf_part``
-     - r09, r16
+     - r18
      - 0
      - 78.7%
      - 30%
    * - ``irf_top``
-     - r16
+     - r18
      - 0
      - 72.7%
      - 30%
@@ -548,14 +548,14 @@ refers to the register clock pin nearest the mean arrival at that corner.
 Open items
 ----------
 
-The partition passes every sign-off check on run r16, built from a clean
-clone, as on run r09. On the top of run r17 sign-off's electrical, slack,
-clocks, routing and placement checks pass, as do the project's own checks,
-and the project's list of open items is empty. A full sign-off run on r17
-had passed 20 checks when this revision was written, with none failed; its
-routing, power, bench, ir, gatesim, mutants and drc checks had not finished,
-so the top has no complete sign-off run on this revision. Every figure of
-the top in these notes that names run r14 was not measured again on r17.
+Run r18 built both levels with ``make signoff`` from a clean checkout. The
+partition's sign-off run passed. The top's run stopped in its power, ir and
+levels checks, because the make of that revision started it before the
+partition's report was written, and the project's checks ran before the top
+existed. Both orders are corrected in the makefile. The release runs of
+release 1.0 then repeated every check of both levels on the r18 build
+(runs/r18-clean-checkout.rst), and both end in SIGNOFF PASS. The project's checks pass on
+r18, and the project's list of open items is empty.
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +568,8 @@ the top in these notes that names run r14 was not measured again on r17.
    * - Setup, ``func``, SS
      - +15.5
      - +15.46
-     - r17
+     - r18
    * - Hold, FF
      - +13.5
      - +8.04
-     - r17
+     - r18

@@ -170,3 +170,20 @@ The partition's release run (09:13 to 10:31) compared its figures with the
 record and passed::
 
    SIGNOFF PASS irf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (10:49 to 12:26) repeated every check on the same
+build, with the partition's report in place, and compared its 21 recorded
+figures with the record::
+
+   PASS  power        4 of 4 items passed, 3188 s
+   PASS  ir           2 of 2 items passed, 5044 s
+   PASS  drc          3 of 3 items passed, 5872 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS irf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The IR split on the two release reports passed again. No check of either
+release run failed, and none was left unrun. The DRC deck ran on 173 of the
+top's 861 windows and 36 of the partition's 80, as the sign-off command
+draws them. No ``make signoff`` has yet run end to end with the corrected
+order of its steps.

@@ -12,12 +12,12 @@ The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
 
 ![routed top](runs/irf_top_final.png)
 
-The routed top of run r16 after its clock trim and timing ECO: seven
+The routed top of run r18 after its clock trim and timing ECO: seven
 partitions (light blue) in two rows, the spine between them with the
 crossbar, the north strip along the top edge with the bypass and the
 write-back history, and the window-state unit and register port in the
-south-west slot. Run r17 differs from it by 16 repeaters in the channels.
-The routed partition is in runs/irf_part_final.png (run r09).
+south-west slot. The routed partition is in runs/irf_part_final.png (run
+r09, whose layout r18 repeats).
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the integration notes with the pin order agreed with the
@@ -26,53 +26,63 @@ design review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. The partition `irf_part` was rebuilt from a
-clean clone in run r16, with views byte for byte equal to those of run r09,
-and its sign-off run ends in SIGNOFF PASS (27 checks; the lock check was not
-applicable in that clone and passes in this checkout). The top `irf_top` of
-run r16 failed sign-off's electrical check on two pins at 0.42 ns, the loads
-of one net routed across the north row down a channel on M3. Run r17 repeated
-the top's ECO timing phase and final report on r16's databases, with a step
-that puts a repeater halfway down the channel on such nets. On r17 sign-off's
-electrical, slack, clocks, routing and placement checks pass (setup +15.5 ps,
-hold +13.5 ps), and so do the project's own checks: flat timing with slew,
-skew and insertion across the hierarchy, Vt and scan shift. A full sign-off
-run on r17 had passed 20 checks when this revision was written, with none
-failed; its routing, power, bench, ir, gatesim, mutants and drc checks had not
-finished, so the top has no complete sign-off run on this revision.
-signoff/pending lists no open item. r17 was made in this checkout's build
-folder, not by one `make signoff` on a clean checkout, and no release run was
-made. The runs are in runs/index.rst.
+Both levels end in SIGNOFF PASS in the release runs of release 1.0, on a
+build that `make signoff` made from a clean checkout. That make's own
+sign-off run of the top did not pass, for the order of its steps alone
+(below), and no `make signoff` has yet run end to end with the corrected
+order. Release 1.0 is the build of commit a9cd8cd, run r18
+(runs/r18-clean-checkout.rst). Later commits change only the order of the
+steps in `make signoff` and the documents.
+
+| level | release run on r18 | verdict |
+|---|---|---|
+| `irf_part` | `signoff run --release`, 29 checks passed | SIGNOFF PASS |
+| `irf_top` | `signoff run --release`, 30 checks passed | SIGNOFF PASS |
+
+Run r18 is `make -j 2 signoff` on a clone of commit a9cd8cd whose build
+folder began empty. It rebuilt both levels to GDS, the top's clock trim and
+timing ECO included. The partition's views equal those of runs r09 and r16
+byte for byte, and the top's final netlist equals r17's. The partition's
+sign-off run passed, and so did the project's checks (Vt, scan shift, four
+states, IR split and flat timing). The make ran its steps in an order that
+was wrong in two places, both fixed since (commits 35333d3 and 5087f9b): the
+project checks started before the top existed and were run again after the
+make, and the top's sign-off run started before the partition's report was
+written, so its power, ir and levels checks stopped. Power and ir were run
+again on r18 and passed, and the release runs repeated every check of both
+levels. No `make signoff` has run on a clean checkout with the corrected
+order. signoff/pending lists no open item. The runs are in runs/index.rst.
 
 RTL freeze: the RTL was frozen at commit 0326035. One change followed, the
 clean-window trap rule of the window-state unit (commit 9e11f84,
 runs/r13-clean-window-trap.rst), from a failing bench run.
 
+Every figure below is from run r18 unless the row names another run.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| operands per cycle | 3.0 | 3.0 | sign-off bench, workload run (r16 partition, r14 top) |
+| operands per cycle | 3.0 | 3.0 | sign-off bench, workload run |
 | operand latency | 5 cycles at most | 5 | same |
 | swap reissue | 13 cycles at most | 13 | same |
-| setup slack, irf_part, SS, both modes | 0 | +112.4 ps | r09 and r16, sign-off |
-| hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | r09 and r16, sign-off |
-| setup and hold slack, irf_top, every mode | 0 | +15.5 ps, +13.5 ps | r17, sign-off |
-| flat setup at SS, hold at FF, both levels | 0 | +15.46 ps, +8.04 ps | r17, checks/flat_timing |
-| insertion from the corner pin, SS | 595 ps | 581.3 ps | r17, checks/flat_timing |
-| skew across the hierarchy | 100 ps | 63.7 ps at SS, 40.5 ps at FF | r17, checks/flat_timing |
-| clock slew, irf_top, TT | 60 ps | met | r17, sign-off clocks |
-| slew, irf_top | 0.32 ns | met at every corner | r17, sign-off electrical |
-| slew across the hierarchy, flat | 0.32 ns | met (r14: 509 pins inside the partitions, up to 0.893 ns) | r17, checks/flat_timing |
-| IR drop, irf_part | 1.0% share of 3% | 0.985% | r09 and r16, sign-off |
-| IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.823% VDD, 0.851% VSS | r14, sign-off with power sources at 43.2 um bumps |
-| power of the workload | | 134.9 mW top (17.97 mW a partition) | r14 and r16, sign-off |
-| DRC, LVS, irf_part | clean | pass | r09 and r16, sign-off |
-| DRC, LVS, irf_top | clean | pass (no V6 marker left) | r14, sign-off; LVS also r17 |
-| total placed cells | about 196,000 | 194,359 (7 x 25,759 + 14,046) | r16, r17 |
-| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl on r16 and r17 |
-| RVT share | 30% at least | 78.7% irf_part, 72.7% irf_top | checks/vt_report.tcl on r16 and r17 |
-| partition utilization | 54% | 53.4% | r09 and r16 |
-| channels between partitions | 12 um at most | 8.2 um | r16 |
-| die | 401.328 x 200.880 um, 80,619 um2 | as specified | r16 |
+| setup slack, irf_part, SS, both modes | 0 | +112.4 ps | sign-off |
+| hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | sign-off |
+| setup and hold slack, irf_top, every mode | 0 | +15.5 ps, +13.5 ps | sign-off |
+| flat setup at SS, hold at FF, both levels | 0 | +15.46 ps, +8.04 ps | checks/flat_timing |
+| insertion from the corner pin, SS | 595 ps | 581.3 ps | checks/flat_timing |
+| skew across the hierarchy | 100 ps | 63.7 ps at SS, 40.5 ps at FF | checks/flat_timing |
+| clock slew, irf_top, TT | 60 ps | met | sign-off clocks |
+| slew, both levels | 0.32 ns | met at every pin | sign-off electrical, checks/flat_timing |
+| IR drop, irf_part, from its M6 pins | 1.0% share of 3% | 0.985% VDD, 0.851% VSS | sign-off |
+| IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS | sign-off, checks/ir_split |
+| IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS | checks/ir_split |
+| power of the workload, TT | | 135.4 mW top with partitions, 17.97 mW a partition | sign-off |
+| DRC, LVS, both levels | clean | pass | sign-off |
+| total placed cells | about 196,000 | 194,359 (7 x 25,759 + 14,046) | sign-off placement |
+| SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl |
+| RVT share | 30% at least | 78.7% irf_part, 72.7% irf_top | checks/vt_report.tcl |
+| partition utilization | 54% | 53.4% | sign-off placement |
+| channels between partitions | 12 um at most | 8.2 um | r16, same floorplan |
+| die | 401.328 x 200.880 um, 80,619 um2 | as specified | sign-off placement |
 
 ## Use
 
@@ -86,10 +96,17 @@ SIGNOFF PASS at both levels signs the design off.
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
 | `make irf_part-final`, `make irf_part-abstract` | the partition to GDS, and its views for the top (LEF, one Liberty file a corner) |
 | `make irf_top-final` | the top to GDS on the partition's views |
-| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO stage), the sign-off run of each, `make checks`, then `make handoff`; `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with runs/signoff.csv |
+| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO stage while the partition's sign-off runs), the top's sign-off run, `make checks`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
 | `make handoff` | the views for chip integration from both levels' final databases into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
 | `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with slew, skew and insertion across the hierarchy |
 | `make checks-bad` | each own check, and the hand-off's input and GDS checks, once on a bad input, where it must fail |
 
 `build/` holds every result and is not committed. Every stage saves its
 database and reruns only when the content of its inputs changes.
+
+`make ci` took 35.5 minutes on commit 5087f9b, on a fresh clone beside a
+sign-off run at `-j 8`, against an aim of 20. Its six sign-off runs go side
+by side, and each compiles its bench as one Verilator build: the benches
+took 26 and 27 minutes, coverage 27 and 28, the partition's mutants 27 and
+the top's mutants 36. The flow through global placement, the early runs and
+the project's checks finish inside that time. The aim is not met.
