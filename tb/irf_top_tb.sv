@@ -203,73 +203,87 @@ module irf_top_tb;
     end
   endfunction
 
-  task automatic tick();
+  // one bench cycle, at the falling edge that tick() waits for
+  // The work stays out of tick() because the simulator inlines a task at every call, and one
+  // copy per call made the bench's C++ take 25 minutes to compile.
+  event ticked;
+  bit tick_requested = 0;
+
+  always @(negedge core_clk) begin : bench_cycle
     cycle_t observed;
     int k;
-    @(negedge core_clk);
-    k = cycle;
-    now = k;
+    if (tick_requested) begin
+      tick_requested = 0;
+      k = cycle;
+      now = k;
 
-    observed.opd_valid = opd_valid;
-    observed.opd_thread = opd_thread;
-    observed.opd[0] = opd_a;
-    observed.opd[1] = opd_b;
-    observed.opd[2] = opd_c;
-    observed.trap_valid = trap_valid;
-    observed.trap_thread = trap_thread;
-    observed.trap_kind = trap_kind;
-    observed.trap_other = trap_other;
-    observed.trap_window = trap_window;
+      observed.opd_valid = opd_valid;
+      observed.opd_thread = opd_thread;
+      observed.opd[0] = opd_a;
+      observed.opd[1] = opd_b;
+      observed.opd[2] = opd_c;
+      observed.trap_valid = trap_valid;
+      observed.trap_thread = trap_thread;
+      observed.trap_kind = trap_kind;
+      observed.trap_other = trap_other;
+      observed.trap_window = trap_window;
 
-    for (int n = 0; n < core_rise_plan.size(); n++) begin
-      if (k == core_rise_plan[n] + 2) begin
-        for (int t = 0; t < THREADS; t++) issuer_command[t] = NEVER;
+      for (int n = 0; n < core_rise_plan.size(); n++) begin
+        if (k == core_rise_plan[n] + 2) begin
+          for (int t = 0; t < THREADS; t++) issuer_command[t] = NEVER;
+        end
       end
-    end
 
-    protocol_check(k);
+      protocol_check(k);
 
-    core_rst_n = core_reset_pin(k);
-    iss_valid = next_issue.valid;
-    iss_thread = next_issue.thread;
-    iss_idx_a = next_issue.index[0];
-    iss_idx_b = next_issue.index[1];
-    iss_idx_c = next_issue.index[2];
-    iss_win = next_issue.win;
-    wb0_valid = next_writeback[0].valid;
-    wb0_thread = next_writeback[0].thread;
-    wb0_idx = next_writeback[0].index;
-    wb0_data = next_writeback[0].data;
-    wb1_valid = next_writeback[1].valid;
-    wb1_thread = next_writeback[1].thread;
-    wb1_idx = next_writeback[1].index;
-    wb1_data = next_writeback[1].data;
+      core_rst_n = core_reset_pin(k);
+      iss_valid = next_issue.valid;
+      iss_thread = next_issue.thread;
+      iss_idx_a = next_issue.index[0];
+      iss_idx_b = next_issue.index[1];
+      iss_idx_c = next_issue.index[2];
+      iss_win = next_issue.win;
+      wb0_valid = next_writeback[0].valid;
+      wb0_thread = next_writeback[0].thread;
+      wb0_idx = next_writeback[0].index;
+      wb0_data = next_writeback[0].data;
+      wb1_valid = next_writeback[1].valid;
+      wb1_thread = next_writeback[1].thread;
+      wb1_idx = next_writeback[1].index;
+      wb1_data = next_writeback[1].data;
 
-    observed.issue = next_issue;
-    observed.writeback = next_writeback;
-    model.step(k, observed);
+      observed.issue = next_issue;
+      observed.writeback = next_writeback;
+      model.step(k, observed);
 
-    // measured latency: every delivery belongs to the oldest accepted issue
-    if (k >= model.check_from && opd_valid && model.operand_mode != 2) begin
-      if (model.accepted_queue.size() == 0) begin
-        fail("operands delivered with no accepted issue outstanding");
-      end else begin
-        int issued;
-        issued = model.accepted_queue.pop_front();
-        if (k - issued > latency_max) latency_max = k - issued;
+      // measured latency: every delivery belongs to the oldest accepted issue
+      if (k >= model.check_from && opd_valid && model.operand_mode != 2) begin
+        if (model.accepted_queue.size() == 0) begin
+          fail("operands delivered with no accepted issue outstanding");
+        end else begin
+          int issued;
+          issued = model.accepted_queue.pop_front();
+          if (k - issued > latency_max) latency_max = k - issued;
+        end
       end
-    end
-    while (model.accepted_queue.size() > 0 && model.accepted_queue[0] + 8 < k) begin
-      void'(model.accepted_queue.pop_front());
-    end
-    if (opd_valid && k >= opd_window_start + ISSUE_LATENCY && k < opd_window_end + ISSUE_LATENCY) opd_window_count++;
-    if (trap_valid && trap_thread < THREADS && k >= model.check_from) begin
-      last_trap_cycle[trap_thread] = k;
-      last_trap_kind[trap_thread] = trap_kind;
-    end
+      while (model.accepted_queue.size() > 0 && model.accepted_queue[0] + 8 < k) begin
+        void'(model.accepted_queue.pop_front());
+      end
+      if (opd_valid && k >= opd_window_start + ISSUE_LATENCY && k < opd_window_end + ISSUE_LATENCY) opd_window_count++;
+      if (trap_valid && trap_thread < THREADS && k >= model.check_from) begin
+        last_trap_cycle[trap_thread] = k;
+        last_trap_kind[trap_thread] = trap_kind;
+      end
 
-    clear_stimulus();
-    if (model.errors + bench_errors > model.max_errors) finish_run();
+      clear_stimulus();
+      if (model.errors + bench_errors > model.max_errors) finish_run();
+      -> ticked;
+    end
+  end
+
+  task automatic tick();
+    tick_requested = 1;
+    @(ticked);
   endtask
 
   task automatic idle(int cycles);
