@@ -104,9 +104,10 @@ SIGNOFF PASS at both levels signs the design off.
 `build/` holds every result and is not committed. Every stage saves its
 database and reruns only when the content of its inputs changes.
 
-`make ci` took 35.5 minutes on commit 5087f9b, on a fresh clone beside a
-sign-off run at `-j 8`, against an aim of 20. Its six sign-off runs go side
-by side, and each compiles its bench as one Verilator build: the benches
-took 26 and 27 minutes, coverage 27 and 28, the partition's mutants 27 and
-the top's mutants 36. The flow through global placement, the early runs and
-the project's checks finish inside that time. The aim is not met.
+`make ci` took 7.0 minutes on commit 3841303, on a fresh clone beside the
+partition's routing in a sign-off make, against an aim of 20. Its six
+sign-off runs go side by side: the benches took 119 and 120 s, coverage 120
+and 122 s, the partition's mutants 113 s and the top's 193 s. Before that
+commit the bench's C++ took 25 minutes to compile and `make ci` 35.5
+minutes, because the simulator inlined the bench's cycle task at each of its
+calls.
