@@ -7,15 +7,16 @@ The register file is delivered as the hard macro ``irf_top``, 401.328 x
 north strip along its top edge and the window-state unit with the register
 port in the south-west slot. The chip reaches it at the pins on its four
 edges and at the bumps on its M9 supply straps. Both levels are signed off
-on run r18, built by ``make signoff`` from a clean checkout, whose release
-runs are release 1.0 (section Open items).
+on run r19, ``make signoff`` from a clean checkout, whose release runs are
+release 1.1 (section Sign-off status). Its layout and figures equal those
+of run r18, which the tables below cite.
 
 Pins
 ----
 
 Every signal pin is on the die edge, on M5 at the north and south edges and
 on M4 at the east and west edges. The positions below are those of runs r14
-to r18, which are equal, in um from the south-west corner.
+to r19, which are equal, in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,7 @@ nor a partial folder behind. ``make signoff`` ends with it. Each timing
 session loads one corner. Times are in ps and capacitances in fF, as in the
 kit's Liberty files. The timing models of both levels state the kit's 320 ps
 as the maximum transition of every input. The current set of 30 files was
-made by ``make signoff`` on run r18.
+made by ``make signoff`` on run r19.
 
 .. list-table::
    :header-rows: 1
@@ -545,17 +546,15 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - 72.7%
      - 30%
 
-Open items
-----------
+Sign-off status
+---------------
 
-Run r18 built both levels with ``make signoff`` from a clean checkout. The
-partition's sign-off run passed. The top's run stopped in its power, ir and
-levels checks, because the make of that revision started it before the
-partition's report was written, and the project's checks ran before the top
-existed. Both orders are corrected in the makefile. The release runs of
-release 1.0 then repeated every check of both levels on the r18 build
-(runs/r18-clean-checkout.rst), and both end in SIGNOFF PASS. The project's checks pass on
-r18, and the project's list of open items is empty.
+Run r19 built both levels with ``make signoff`` from a clean checkout of
+commit 3841303 and ended in SIGNOFF PASS at both levels, with every project
+check passing. The release runs of release 1.1 repeated every check of both
+levels on the r19 build, compared the figures with runs/signoff.csv and
+passed (runs/r19-make-signoff.rst). Release 1.0 (run r18, commit a9cd8cd)
+has the same views and netlists. The project's list of open items is empty.
 
 .. list-table::
    :header-rows: 1

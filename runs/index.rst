@@ -193,3 +193,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router, 0 deck
      - 1,958 irf_top, 3,326 irf_part
      - r18-clean-checkout
+   * - r19
+     - both levels from a clean checkout by ``make signoff``, faster bench build
+     - GDS of both levels; sign-off of each level, project checks, hand-off
+     - +15.5 sign-off, irf_top (+112.4 irf_part)
+     - 0
+     - +13.5 sign-off, irf_top (+8.0 irf_part)
+     - 0
+     - 0 router, 0 deck
+     - 1,958 irf_top, 3,326 irf_part
+     - r19-make-signoff

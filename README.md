@@ -12,12 +12,12 @@ The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
 
 ![routed top](runs/irf_top_final.png)
 
-The routed top of run r18 after its clock trim and timing ECO: seven
-partitions (light blue) in two rows, the spine between them with the
-crossbar, the north strip along the top edge with the bypass and the
-write-back history, and the window-state unit and register port in the
-south-west slot. The routed partition is in runs/irf_part_final.png (run
-r09, whose layout r18 repeats).
+The routed top of runs r18 and r19, whose layouts are equal, after its clock
+trim and timing ECO: seven partitions (light blue) in two rows, the spine
+between them with the crossbar, the north strip along the top edge with the
+bypass and the write-back history, and the window-state unit and register
+port in the south-west slot. The routed partition is in
+runs/irf_part_final.png (run r09, whose layout r18 and r19 repeat).
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the integration notes with the pin order agreed with the
@@ -26,38 +26,30 @@ design review table is doc/design_review.rst.
 
 ## Status
 
-Both levels end in SIGNOFF PASS in the release runs of release 1.0, on a
-build that `make signoff` made from a clean checkout. That make's own
-sign-off run of the top did not pass, for the order of its steps alone
-(below), and no `make signoff` has yet run end to end with the corrected
-order. Release 1.0 is the build of commit a9cd8cd, run r18
-(runs/r18-clean-checkout.rst). Later commits change only the order of the
-steps in `make signoff` and the documents.
+The design is signed off. Run r19 is `make -j 2 signoff
+SIGNOFF_FLAGS=--record` on a clone of commit 3841303 whose build folder
+began empty. It rebuilt both levels to GDS, the top's clock trim and timing
+ECO included, ran the sign-off command on each level and the project's
+checks (Vt, scan shift, four states, IR split and flat timing), wrote the
+hand-off views and ended with exit status 0. The release runs on the same
+build are release 1.1 (runs/r19-make-signoff.rst).
 
-| level | release run on r18 | verdict |
+| level | `make signoff`, run r19 | release 1.1, `signoff run --release` |
 |---|---|---|
-| `irf_part` | `signoff run --release`, 29 checks passed | SIGNOFF PASS |
-| `irf_top` | `signoff run --release`, 30 checks passed | SIGNOFF PASS |
+| `irf_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
+| `irf_top` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
 
-Run r18 is `make -j 2 signoff` on a clone of commit a9cd8cd whose build
-folder began empty. It rebuilt both levels to GDS, the top's clock trim and
-timing ECO included. The partition's views equal those of runs r09 and r16
-byte for byte, and the top's final netlist equals r17's. The partition's
-sign-off run passed, and so did the project's checks (Vt, scan shift, four
-states, IR split and flat timing). The make ran its steps in an order that
-was wrong in two places, both fixed since (commits 35333d3 and 5087f9b): the
-project checks started before the top existed and were run again after the
-make, and the top's sign-off run started before the partition's report was
-written, so its power, ir and levels checks stopped. Power and ir were run
-again on r18 and passed, and the release runs repeated every check of both
-levels. No `make signoff` has run on a clean checkout with the corrected
-order. signoff/pending lists no open item. The runs are in runs/index.rst.
+The partition's views and the top's netlists of r19 equal those of run r18
+(release 1.0, commit a9cd8cd) byte for byte. Commit 3841303 changed only
+the bench, whose build it made faster. signoff/pending lists no open item.
+The runs are in runs/index.rst.
 
 RTL freeze: the RTL was frozen at commit 0326035. One change followed, the
 clean-window trap rule of the window-state unit (commit 9e11f84,
 runs/r13-clean-window-trap.rst), from a failing bench run.
 
-Every figure below is from run r18 unless the row names another run.
+Every figure below is from run r19, whose figures equal r18's, unless the
+row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
