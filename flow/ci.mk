@@ -10,10 +10,10 @@ ci: ci-function ci-serial
 	@echo "ci: all checks passed"
 
 # function checks, a sign-off run each
-# A sign-off run compiles its benches one after another, and each compile is a single long
-# translation unit, so every check that builds a bench gets its own run and the six compile
-# side by side. Threads: 1 for each bench and coverage run, 2 for the partition's mutants and
-# 4 for the top's, whose equivalence proofs after the compile are the end of the critical path.
+# A sign-off run builds its benches one after another, about two minutes each, so every check
+# that builds a bench gets its own run and the six go side by side. Threads: 1 for each bench
+# and coverage run, 2 for the partition's mutants and 4 for the top's, whose equivalence proofs
+# after the compile are the end of the critical path.
 CI_LEVELS := irf_part irf_top
 CI_BENCH := $(addprefix ci-bench-,$(CI_LEVELS))
 CI_COVERAGE := $(addprefix ci-coverage-,$(CI_LEVELS))
