@@ -72,9 +72,9 @@ irf_part-cts: irf_part-place
 	  -o $(PART_RESULTS)/4_cts.odb \
 	  -- $(PART_ORFS) do-cts
 	$(STAGE) $(PART_STAMPS)/cts_report $(PART_WORK)/cts_report.log \
-	  -i $(PART_STAMPS)/cts $(PART_SCRIPTS)/report_stage.tcl \
+	  -i $(PART_STAMPS)/cts $(COMMON_SCRIPTS)/report_stage.tcl \
 	  -o $(PART_WORK)/cts_report.txt \
-	  -- $(PART_ORFS) IRF_STAGE=4_cts IRF_REPORT=$(PART_WORK)/cts_report.txt IRF_FLOOR='$(PART_CTS_FLOOR)' RUN_SCRIPT=$(PART_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=4_9_report run
+	  -- $(PART_ORFS) IRF_STAGE=4_cts IRF_REPORT=$(PART_WORK)/cts_report.txt IRF_FLOOR='$(PART_CTS_FLOOR)' RUN_SCRIPT=$(COMMON_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=4_9_report run
 	cat $(PART_WORK)/cts_report.txt
 
 # routing starts only from a tree whose setup and hold slack (ps) are at least these
@@ -99,9 +99,9 @@ irf_part-final: irf_part-route
 	  -o $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.spef \
 	  -- $(PART_ORFS) do-finish do-gds
 	$(STAGE) $(PART_STAMPS)/final_report $(PART_WORK)/final_report.log \
-	  -i $(PART_STAMPS)/final $(PART_SCRIPTS)/report_stage.tcl \
+	  -i $(PART_STAMPS)/final $(COMMON_SCRIPTS)/report_stage.tcl \
 	  -o $(PART_WORK)/final_report.txt $(PART_WORK)/final.png \
-	  -- env QT_QPA_PLATFORM=offscreen $(PART_ORFS) IRF_STAGE=6_final IRF_SPEF=$(PART_RESULTS)/6_final.spef IRF_REPORT=$(PART_WORK)/final_report.txt IRF_IMAGE=$(PART_WORK)/final.png RUN_SCRIPT=$(PART_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=6_9_report run
+	  -- env QT_QPA_PLATFORM=offscreen $(PART_ORFS) IRF_STAGE=6_final IRF_SPEF=$(PART_RESULTS)/6_final.spef IRF_REPORT=$(PART_WORK)/final_report.txt IRF_IMAGE=$(PART_WORK)/final.png RUN_SCRIPT=$(COMMON_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=6_9_report run
 	cat $(PART_WORK)/final_report.txt
 
 # views of the hardened partition for the top, one session a corner, from an SDC without port drivers
@@ -125,3 +125,4 @@ ci-place: irf_part-place
 -include flow/signoff.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk

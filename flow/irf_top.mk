@@ -78,7 +78,7 @@ irf_top-place-report: irf_top-place
 irf_top-cts: irf_top-place
 	$(if $(filter $(IRF_TOP_STANDIN),$(IRF_TOP_VIEWS)),$(error irf_top-cts: the tree is built on the hardened partition's views, run make irf_part-abstract first))
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/cts $(IRF_TOP_WORK)/cts.log \
-	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/place $(addprefix $(IRF_TOP_SCRIPTS)/,clock_tree.tcl post_cts.tcl) $(IRF_TOP_COMMON)/clock.tcl \
+	  -i $(IRF_TOP_BASE) $(IRF_TOP_STAMPS)/place $(addprefix $(IRF_TOP_SCRIPTS)/,clock_tree.tcl post_cts.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl \
 	  -o $(IRF_TOP_RESULTS)/4_cts.odb \
 	  -- $(IRF_TOP_ORFS) do-cts
 
@@ -97,9 +97,9 @@ IRF_TOP_PART_GDS := $(IRF_TOP_ROOT)/build/irf_part/results/asap7/irf_part/base/6
 
 irf_top-cts-report: irf_top-cts
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/cts_report $(IRF_TOP_WORK)/cts_report.log \
-	  -i $(IRF_TOP_STAMPS)/cts $(IRF_TOP_SCRIPTS)/report_stage.tcl \
+	  -i $(IRF_TOP_STAMPS)/cts $(IRF_TOP_COMMON)/report_stage.tcl \
 	  -o $(IRF_TOP_WORK)/cts_report.txt \
-	  -- $(IRF_TOP_ORFS) IRF_STAGE=4_cts IRF_REPORT=$(IRF_TOP_WORK)/cts_report.txt RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=4_9_report run
+	  -- $(IRF_TOP_ORFS) IRF_STAGE=4_cts IRF_REPORT=$(IRF_TOP_WORK)/cts_report.txt RUN_SCRIPT=$(IRF_TOP_COMMON)/report_stage.tcl RUN_LOG_NAME_STEM=4_9_report run
 	cat $(IRF_TOP_WORK)/cts_report.txt
 
 irf_top-grt: irf_top-cts-report
@@ -120,9 +120,9 @@ irf_top-final: irf_top-route
 	  -o $(IRF_TOP_RESULTS)/6_final.odb $(IRF_TOP_RESULTS)/6_final.gds $(IRF_TOP_RESULTS)/6_final.spef \
 	  -- $(IRF_TOP_ORFS) do-finish do-gds
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/final_report $(IRF_TOP_WORK)/final_report.log \
-	  -i $(IRF_TOP_STAMPS)/final $(IRF_TOP_SCRIPTS)/report_stage.tcl \
+	  -i $(IRF_TOP_STAMPS)/final $(IRF_TOP_COMMON)/report_stage.tcl \
 	  -o $(IRF_TOP_WORK)/final_report.txt $(IRF_TOP_WORK)/final.png \
-	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/final_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/final.png RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=6_9_report run
+	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/final_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/final.png RUN_SCRIPT=$(IRF_TOP_COMMON)/report_stage.tcl RUN_LOG_NAME_STEM=6_9_report run
 	cat $(IRF_TOP_WORK)/final_report.txt
 
 
@@ -136,7 +136,7 @@ IRF_TOP_ECO_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/eco
 .PHONY: irf_top-eco
 IRF_TOP_ECO = $(IRF_TOP_ORFS) NUM_CORES=$(IRF_TOP_ROUTE_CORES) IRF_ECO_RESULTS=$(IRF_TOP_ECO_RESULTS) \
   IRF_ECO_SETUP_MARGIN=10 IRF_ECO_HOLD_MARGIN=12
-IRF_TOP_ECO_COMMON := $(addprefix $(IRF_TOP_SCRIPTS)/,eco_common.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl
+IRF_TOP_ECO_COMMON := $(addprefix $(IRF_TOP_SCRIPTS)/,eco_common.tcl eco_procs.tcl clock_leaves.tcl) $(IRF_TOP_COMMON)/clock.tcl
 
 irf_top-eco: irf_top-final
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_clock $(IRF_TOP_WORK)/eco_clock.log \
@@ -157,9 +157,9 @@ irf_top-eco: irf_top-final
 	  -o $(IRF_TOP_ECO_RESULTS)/6_final.odb $(IRF_TOP_ECO_RESULTS)/6_final.gds $(IRF_TOP_ECO_RESULTS)/6_final.spef \
 	  -- $(IRF_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/eco_report $(IRF_TOP_WORK)/eco_report.log \
-	  -i $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_SCRIPTS)/report_stage.tcl \
+	  -i $(IRF_TOP_STAMPS)/eco_final $(IRF_TOP_COMMON)/report_stage.tcl \
 	  -o $(IRF_TOP_WORK)/eco_report.txt $(IRF_TOP_WORK)/eco.png \
-	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) FLOW_VARIANT=eco IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_ECO_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/eco_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/eco.png RUN_SCRIPT=$(IRF_TOP_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=7_9_report run
+	  -- env QT_QPA_PLATFORM=offscreen $(IRF_TOP_ORFS) FLOW_VARIANT=eco IRF_STAGE=6_final IRF_SPEF=$(IRF_TOP_ECO_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/eco_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/eco.png RUN_SCRIPT=$(IRF_TOP_COMMON)/report_stage.tcl RUN_LOG_NAME_STEM=7_9_report run
 	cat $(IRF_TOP_WORK)/eco_report.txt
 
 # sign-off's bump feed points, committed; the die is the one derived in the specification

@@ -43,9 +43,23 @@ proc clock_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# clock arrivals of clock pins (iterms) at one corner, in their order, for the pins
+# that the clock reaches
+proc clock_arrivals {iterms clock corner} {
+  set values {}
+  foreach iterm $iterms {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [clock_pin_arrival $pin $clock $corner]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  return $values
+}
+
 # mean latency of the register clock pins below a net, through buffers
 proc clock_sinks_mean {net clock corner} {
-  set values {}
+  set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -55,10 +69,7 @@ proc clock_sinks_mean {net clock corner} {
       set master [$inst getMaster]
       if {[$master isBlock]} continue
       if {[$master isSequential]} {
-        set arrival [clock_pin_arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] $clock $corner]
-        if {$arrival ne ""} {
-          lappend values $arrival
-        }
+        lappend sinks $iterm
         continue
       }
       foreach output [$inst getITerms] {
@@ -68,7 +79,7 @@ proc clock_sinks_mean {net clock corner} {
       }
     }
   }
-  return [clock_mean $values]
+  return [clock_mean [clock_arrivals $sinks $clock $corner]]
 }
 
 # a buffer taken out of the tree: its loads move to its input net

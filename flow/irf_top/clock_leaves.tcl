@@ -43,14 +43,7 @@ proc clock_leaf_registers {driver} {
 
 # mean clock arrival of a leaf driver's registers, or empty off the clock
 proc clock_leaf_mean {driver clock corner} {
-  set values {}
-  foreach iterm [clock_leaf_registers $driver] {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [clock_pin_arrival $pin $clock $corner]
-    if {$arrival ne ""} {
-      lappend values $arrival
-    }
-  }
+  set values [clock_arrivals [clock_leaf_registers $driver] $clock $corner]
   if {![llength $values]} {
     return ""
   }
@@ -203,15 +196,10 @@ proc clock_leaf_tap {driver} {
 
 # arrivals of the top's core_clk registers: {minimum mean maximum count}
 proc clock_register_spread {clock corner} {
-  set values {}
+  set registers {}
   foreach driver [clock_leaf_drivers] {
-    foreach iterm [clock_leaf_registers $driver] {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set arrival [clock_pin_arrival $pin $clock $corner]
-      if {$arrival ne ""} {
-        lappend values $arrival
-      }
-    }
+    lappend registers {*}[clock_leaf_registers $driver]
   }
+  set values [clock_arrivals $registers $clock $corner]
   return [list [tcl::mathfunc::min {*}$values] [clock_mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
