@@ -374,6 +374,10 @@ not listed read as 0 and ignore writes.
      - [2:0]
      - CWP
      - 0
+   * - STATE
+     - [3]
+     - BUSY, read only, revision 1.2 on (0 in revision 1.1)
+     - 0
    * - RESET, STATE
      - [6:4]
      - CANSAVE
@@ -406,6 +410,74 @@ not listed read as 0 and ignore writes.
 CWP in STATE is read only. A write of STATE sets all four counters from the
 data and leaves CWP. A cfg reset does not change STATE, and a core reset does
 not change RESET or TRAPEN.
+
+Busy flag
+~~~~~~~~~
+
+BUSY is added by revision 1.2, the ECO revision of the released design
+(revision 1.1). In revision 1.1 bit 3 of STATE reads 0, and everything else
+in this document applies to both revisions.
+
+BUSY is 1 while the thread's stall counter is nonzero at the start of the
+access cycle, that is while the issue register holds an issue of the thread
+that would be dropped. It is the counter that the specification describes in
+section Issue acceptance and stall, which an accepted window command loads at
+the end of its cycle c+1. BUSY therefore runs one cycle behind the pins' stall
+cycles c+1 to c+12, and a read sees it in the same cycles in which it sees the
+command's update of CWP and the counters. BUSY ignores writes, and it reads 0
+for a thread number at or beyond THREADS, as the whole register does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Access cycle of a read of STATE, for a command at c
+     - BUSY
+   * - c or earlier, with no earlier command still counting
+     - 0
+   * - c+1
+     - 0, with the state before the command's update
+   * - c+2, the first cycle with 1
+     - 1, with the state after the command's update
+   * - c+3 to c+12
+     - 1
+   * - c+13, the last cycle with 1
+     - 1
+   * - c+14
+     - 0, also when the thread's next command is at c+13, the earliest,
+       whose BUSY starts at c+15
+
+Every accepted window command sets BUSY, saves, restores and flushes alike,
+and trapping ones too. A dropped issue in the stall cycles neither sets BUSY
+nor extends it, so between two commands of a thread BUSY reads 0 in at least
+one access cycle, the later command's c+1.
+
+Around the resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - BUSY
+   * - Read requested during a core reset
+     - Held back as every access is, and served after the reset with BUSY 0,
+       because the reset clears the stall counters in each reset cycle.
+   * - Read in the first access cycle after a core reset (b+2 or b+3 in
+       section Cycles around the core reset of the specification)
+     - 0. The first issue taken after the reset is at the pins in b+3, so
+       BUSY can read 1 from access cycle b+5 on.
+   * - Read whose access cycle is a+1, the last one taken before a core
+       reset
+     - The counter as it stands, since the first clearing edge is the end
+       of a+2.
+   * - Command in flight when a core reset starts
+     - Its count is cleared with the reset, and BUSY reads 0 after it.
+   * - cfg reset during a read transfer
+     - The transfer follows the rules of the cfg reset and may go
+       unacknowledged. The cfg reset does not touch the stall counters, so
+       the next read returns BUSY as the counter stands in its own access
+       cycle.
 
 Handshake
 ~~~~~~~~~
@@ -485,8 +557,9 @@ Unless a row says so, requests of different threads never interact.
        then overwrites the counters, and a TRAPEN write applies to later
        commands only.
    * - Port read of STATE, access cycle c+1 of a command
-     - Returns the state before the command's update. From c+2 on a read
-       returns the updated state.
+     - Returns the state before the command's update, with BUSY 0 from
+       revision 1.2 on. From c+2 on a read returns the updated state, with
+       BUSY 1 up to c+13.
    * - Port access during the core reset
      - Held back and served once after the core reset has ended.
    * - Port request raised during either reset

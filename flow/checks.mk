@@ -15,7 +15,7 @@ CHECKS_TOP_SCAN_DB = $(or $(wildcard $(CHECKS_TOP_ECO)/6_final.odb),$(call check
 .PHONY: checks check-vt check-vt-part check-vt-top check-scan-part check-scan-top check-xprop check-ir-split check-flat
 .PHONY: checks-bad check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad
 
-checks: check-vt check-scan-part check-scan-top check-xprop check-ir-split check-flat
+checks: check-vt check-scan-part check-scan-top check-xprop check-ir-split check-flat checks-eco
 
 check-vt: check-vt-part check-vt-top
 
@@ -76,3 +76,27 @@ check-flat-bad:
 	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_bad.txt checks/flat_timing $(CHECKS_OUT)/flat_bad
 	# the 250 ps cut must show in the setup figure itself, since the good design misses too
 	awk '/^slow_func: setup WNS/ { found = 1; if ($$4 + 0 > -200) exit 1 } END { if (!found) exit 1 }' $(CHECKS_OUT)/flat_bad.txt
+
+# the same checks on the BUSY ECO's database, netlist, RTL and sign-off report
+CHECKS_BUSY := build/irf_top/results/asap7/irf_top/busy
+.PHONY: checks-eco check-vt-eco check-scan-eco check-xprop-eco check-ir-split-eco check-flat-eco
+
+checks-eco: check-vt-eco check-scan-eco check-xprop-eco check-ir-split-eco check-flat-eco
+
+check-vt-eco:
+	@mkdir -p $(CHECKS_OUT)
+	VT_DB=$(CHECKS_BUSY)/6_final.odb VT_LEVEL=irf_top VT_REPORT=$(CHECKS_OUT)/vt_irf_top_eco.txt \
+	  openroad -exit -no_init checks/vt_report.tcl
+
+check-scan-eco:
+	checks/scan_shift irf_top $(CHECKS_BUSY)/6_final.odb $(CHECKS_OUT)/scan_irf_top_eco
+
+check-xprop-eco: eco-sources
+	XPROP_RTL=build/eco/rtl checks/xprop $(CHECKS_OUT)/xprop_eco
+
+check-ir-split-eco:
+	checks/ir_split build/signoff/irf_part/report.json build/signoff/irf_top-eco/report.json irf_top-eco
+
+check-flat-eco:
+	FLAT_TOP_NETLIST=$(CHECKS_BUSY)/6_final.v FLAT_TOP_SPEF=$(CHECKS_BUSY)/6_final.spef \
+	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_timing_eco.txt checks/flat_timing $(CHECKS_OUT)/flat_timing_eco

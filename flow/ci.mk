@@ -5,32 +5,35 @@ TOP_SYNTH := $(IRF_TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-serial ci-flow ci-early-part ci-early-top ci-floorplan
 
-# seven jobs (make -j 7): six sign-off runs and the serial chain, 14 threads in all
+# nine jobs (make -j 9): eight sign-off runs and the serial chain, 16 threads at the most
 ci: ci-function ci-serial
 	@echo "ci: all checks passed"
 
 # function checks, a sign-off run each
 # A sign-off run builds its benches one after another, about two minutes each, so every check
-# that builds a bench gets its own run and the six go side by side. Threads: 1 for each bench
-# and coverage run, 2 for the partition's mutants and 4 for the top's, whose equivalence proofs
-# after the compile are the end of the critical path.
-CI_LEVELS := irf_part irf_top
+# that builds a bench gets its own run and the eight go side by side. Threads: 1 for each bench
+# and coverage run, 2 for the partition's mutants and for the ECO's, and 3 for the top's, whose
+# equivalence proofs after the compile are the end of the critical path. irf_top_eco is the
+# BUSY ECO's configuration, on the patched copy of the RTL and bench; its coverage runs in
+# make signoff.
+CI_LEVELS := irf_part irf_top irf_top_eco
 CI_BENCH := $(addprefix ci-bench-,$(CI_LEVELS))
-CI_COVERAGE := $(addprefix ci-coverage-,$(CI_LEVELS))
+CI_COVERAGE := $(addprefix ci-coverage-,irf_part irf_top)
 CI_MUTANTS := $(addprefix ci-mutants-,$(CI_LEVELS))
 .PHONY: $(CI_BENCH) $(CI_COVERAGE) $(CI_MUTANTS)
 
 ci-function: $(CI_BENCH) $(CI_COVERAGE) $(CI_MUTANTS)
 
-$(CI_BENCH): ci-bench-%:
+$(CI_BENCH): ci-bench-%: eco-sources
 	signoff run signoff/$*.toml -j 1 --only lock,design,bench --out $(CI_OUT)/$*.bench
 
-$(CI_COVERAGE): ci-coverage-%:
+$(CI_COVERAGE): ci-coverage-%: eco-sources
 	signoff run signoff/$*.toml -j 1 --only coverage --out $(CI_OUT)/$*.coverage
 
 CI_MUTANTS_THREADS_irf_part := 2
-CI_MUTANTS_THREADS_irf_top := 4
-$(CI_MUTANTS): ci-mutants-%:
+CI_MUTANTS_THREADS_irf_top := 3
+CI_MUTANTS_THREADS_irf_top_eco := 2
+$(CI_MUTANTS): ci-mutants-%: eco-sources
 	signoff run signoff/$*.toml -j $(CI_MUTANTS_THREADS_$*) --only mutants --out $(CI_OUT)/$*.mutants
 
 # flow and own checks, one at a time

@@ -1,9 +1,9 @@
 # views for chip integration from both levels' final databases, rebuilt whole on every call;
-# sign-off reads the top's timing ECO variant, and so does the hand-off
+# the top's views are those of revision 1.2, the BUSY ECO's variant
 HANDOFF_OUT := $(ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
 HANDOFF_PART_RESULTS := $(PART_RESULTS)
-HANDOFF_TOP_RESULTS := $(ROOT)/build/irf_top/results/asap7/irf_top/eco
+HANDOFF_TOP_RESULTS := $(ROOT)/build/irf_top/results/asap7/irf_top/busy
 HANDOFF_SCRIPT := $(ROOT)/flow/handoff/handoff.sh
 HANDOFF_CORNERS := slow fast typical
 
