@@ -8,7 +8,10 @@ without an answer (R16), and a gap in the budgets between the levels that the
 flat check showed after run r14 (R17), each with its failing case, its
 severity, the fix and the bench run or flow run that covers it. The clock structure was
 reviewed by one reader who had no part in it and had the requirements, the
-specification and the figures of run r11.
+specification and the figures of run r11. Rows R18 to R23 are the review of
+revision 1.2, the BUSY flag ECO, by one reader who had no part in its plan and
+had the requirements, the interface specification and the plan (specification,
+section Revision 1.2: the BUSY flag).
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +250,64 @@ specification and the figures of run r11.
        sign-off checks it (specification, Port budgets between the levels).
      - The flat check's slew count at SS and FF (checks/flat_timing), and
        the top's sign-off electrical check.
+   * - R18
+     - The interface said that BUSY can first read 1 in access cycle b+5
+       after a core reset. An issue at the pins in b+2 is taken when the first
+       synchronizer stage resolves early, so a save there loads the counter
+       at the end of b+3 and a read in b+4 returns BUSY 1.
+     - minor
+     - The interface gives b+4 (b+5 when the stage resolves late), and
+       access cycle a+2 reads the counter as it stands when the stage
+       resolves late.
+     - Bench run busy, core reset case: a save in the first cycle taken
+       after the reset and reads around it, against the model.
+   * - R19
+     - The interface said that a read requested during a core reset is
+       served with BUSY 0. A request that reaches the core side after the
+       reset, or one held back by both resets, is served later, and a command
+       accepted in between reads BUSY 1.
+     - minor
+     - Only a read held back by the core reset alone and served in b+2 or
+       b+3 reads 0. Any other read returns the counter in its access cycle.
+     - Bench run busy, core reset and cfg reset cases.
+   * - R20
+     - Each new scan flop adds an inverting stage to its chain. The
+       integration notes gave revision 1.1's chain lengths and polarities, so
+       a flush test written from them for the cfg_clk chain expects its first
+       bit one shift early and inverted.
+     - serious
+     - The integration notes give revision 1.2's chain table, taken from the
+       scan check on the ECO's database.
+     - checks/scan_shift on the ECO's database (make checks-eco), against
+       the table in the integration notes.
+   * - R21
+     - The ECO's sign-off configuration had no frozen table, so none of the
+       ECO's claims (ports, pins, pin order, outline, released cells in place,
+       clock tree) was checked.
+     - serious
+     - The configuration compares the result with the released database for
+       ports, pins, pin order, outline, placement and clock tree, with the
+       removed tie cell and the two new clock sinks as the only exceptions,
+       and has goals on cells moved, removed and added.
+     - Sign-off check frozen and goals of the ECO's configuration.
+   * - R22
+     - The plan estimated 510 ps for the path from a stall counter to the
+       new read-hold bit. From the Liberty at SS it is about 800 ps (840 ps
+       with the late derate), since the clock to output, the OR driving its
+       first wire and the repeaters are each slower than assumed.
+     - minor
+     - The plan gives the recomputed estimate and the measured path. About
+       300 ps remain against 1,212 ps after the clock difference between
+       the two ends.
+     - The ECO run's setup report of the path, and the sign-off and flat
+       timing of the ECO's database.
+   * - R23
+     - The plan said that every cell and net other than the new ones is held.
+       Detailed routing may move released wires near the touched nets, clock
+       wires included, so the clock figures of revision 1.1 need not carry
+       over.
+     - minor
+     - The plan says that only the released cells are held, and that their
+       wires may be routed again. The number of rerouted nets is reported.
+     - Sign-off frozen figure nets_rerouted, and the flat check's skew and
+       insertion on the ECO's database.

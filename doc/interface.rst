@@ -447,6 +447,13 @@ for a thread number at or beyond THREADS, as the whole register does.
      - 0, also when the thread's next command is at c+13, the earliest,
        whose BUSY starts at c+15
 
+A read in cycle c+1 returns BUSY 0 although the command is then in the issue
+register, so that the whole STATE word of one read belongs to one side of the
+command's update. BUSY reports the stall at the time of the read only. A
+command can be accepted in any later cycle, so firmware that reads STATE and
+then writes it must keep the issuer from sending window commands of that
+thread between the two accesses.
+
 Every accepted window command sets BUSY, saves, restores and flushes alike,
 and trapping ones too. A dropped issue in the stall cycles neither sets BUSY
 nor extends it, so between two commands of a thread BUSY reads 0 in at least
@@ -460,17 +467,21 @@ Around the resets:
 
    * - Case
      - BUSY
-   * - Read requested during a core reset
-     - Held back as every access is, and served after the reset with BUSY 0,
-       because the reset clears the stall counters in each reset cycle.
-   * - Read in the first access cycle after a core reset (b+2 or b+3 in
-       section Cycles around the core reset of the specification)
-     - 0. The first issue taken after the reset is at the pins in b+3, so
-       BUSY can read 1 from access cycle b+5 on.
+   * - Read held back by a core reset alone and served in b+2 or b+3, the
+       first access cycles after it (section Cycles around the core reset of
+       the specification)
+     - 0, because the reset clears the stall counters in each reset cycle.
+   * - Read whose access cycle is later, as for a request raised during the
+       reset that reaches the core side after it, or one held back by both
+       resets
+     - The counter as it stands in the access cycle, like any read. An issue
+       is taken from the pins in b+2 when the first synchronizer stage
+       resolves early and from b+3 in any case, so BUSY can read 1 from
+       access cycle b+4 on (b+5).
    * - Read whose access cycle is a+1, the last one taken before a core
-       reset
+       reset, or a+2 when the first stage resolves late
      - The counter as it stands, since the first clearing edge is the end
-       of a+2.
+       of a+2 (a+3).
    * - Command in flight when a core reset starts
      - Its count is cleared with the reset, and BUSY reads 0 after it.
    * - cfg reset during a read transfer

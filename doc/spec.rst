@@ -942,6 +942,81 @@ The self-checking testbench prints each figure as ``FIGURE name value``.
        come from the new window
      - 13 at most
 
+Revision 1.2: the BUSY flag
+---------------------------
+
+Revision 1.2 adds the read-only flag BUSY in bit 3 of STATE (Lannion-IRF
+interface specification, section Busy flag). It is made as a functional ECO
+on the routed top of revision 1.1 (run r19), so that the released RTL, bench
+and flow stay as they are and ``make`` still rebuilds revision 1.1 exactly.
+The partition is not touched.
+
+Logic
+~~~~~
+
+The issue unit gives out the OR of each thread's stall counter. The
+window-state unit's read select carries it as bit 15 of the port data when
+the register is STATE, and 0 for the other registers and for a thread number
+at or beyond THREADS. The register port's read-data hold register
+(``core_clk``) and its ``cfg_clk`` read-data register each gain bit 15, which
+drives ``cfg_rdata[3]`` in place of the constant 0. The change is the patch
+``eco/busy_flag.patch``, which also carries the model and the bench, and
+``make eco-sources`` applies it to a copy under ``build/eco``.
+
+Two registers are added, ``u_cfg_port/read_hold[15]`` and
+``u_cfg_port/read_data[15]``, and no register changes its function. The
+read-hold bit follows the crossing rules of the other 15 bits (section
+Crossing), so the crossing needs no new scheme.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The ECO starts from the final database of the top's timing ECO, whose cells
+keep their places. The patched RTL is synthesized with the top's own flow,
+and the fan-in cones of the two new registers and of ``cfg_rdata[3]`` are
+copied from its flattened netlist into the database, up to the registers and
+ports that both hold. The netlist's buffers are left out, as the flow leaves
+them out at the floorplan. The tie cell that drove ``cfg_rdata[3]`` is
+removed, being left without a load.
+
+The stall counters stand at the east end of the spine (x about 393 um), and
+the read-hold registers in the south-west slot (x about 31 um, y about
+67 um). The OR of each thread's counter is placed beside its counter, and the
+thread select with the STATE decode beside the read-hold registers, so seven
+single-bit nets cross the top, against the alternative of taking the three
+thread bits of ``cfg_addr`` east and the selected bit back west, which would
+put 760 um of wire on the register-port inputs' 1.25 ns bound. Each busy net
+runs along the spine, where it crosses no partition, with a repeater every
+55 um or so (six BUFx4f RVT cells a net), and then down into the south-west
+slot.
+
+The path from a stall counter to ``read_hold[15]`` has a full ``core_clk``
+cycle of 1,250 ps less 38 ps of uncertainty at SS with OCV. From the Liberty
+at SS it takes about 85 ps of clock to output, 113 ps for the OR driving its
+first stretch of wire, 366 ps for the six repeaters with their wire, 200 ps
+for the last wire and the three levels of the select and 36 ps of setup,
+some 800 ps in all and 840 ps with the late derate. That leaves about 300 ps
+for the difference between the clock arrivals at the two ends, both of which
+are top registers balanced to the same mean. The measured figures are those
+of the ECO run (runs/ index).
+
+The new registers are scan flops like every other. Each hangs on the leaf
+clock net of its clock gate (read-hold and read-data gates, 15 registers
+each) and enters its clock's scan chain just ahead of the nearest register
+on that net, so the chains keep their clocks and their ends, and each of
+the two chains gains one stage and changes its polarity (Lannion-IRF
+integration notes, section Scan). Repair after extraction may resize and
+buffer only the new cells and the nets on their pins. Every other cell is
+held, but detailed routing may route again the wires of released nets near
+the touched ones, so the clock figures are measured again on the result.
+
+The ECO's sign-off configuration (``signoff/irf_top_eco.toml``) has the same
+limits as the top and compares the result with the released database in its
+frozen table. Ports, pins, pin order and outline must be unchanged, no
+released cell may move, and the clock tree keeps its cells and places. The
+exceptions are the removed tie cell, the fill that is placed again in the
+gaps where the new cells stand, and the two new registers as clock sinks.
+
 What is not specified
 ---------------------
 

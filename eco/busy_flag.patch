@@ -261,10 +261,10 @@ index 5171238..2ac6a29 100644
        end
  
 diff --git a/tb/irf_top_tb.sv b/tb/irf_top_tb.sv
-index 892a3ef..0bdf046 100644
+index 892a3ef..cc3970c 100644
 --- a/tb/irf_top_tb.sv
 +++ b/tb/irf_top_tb.sv
-@@ -1728,6 +1728,214 @@ module irf_top_tb;
+@@ -1728,6 +1728,221 @@ module irf_top_tb;
      $display("handshake: %0d transfers whose access falls inside the core reset", held_cases);
    endtask
  
@@ -340,6 +340,7 @@ index 892a3ef..0bdf046 100644
 +    where = $sformatf("busy: %s of thread %0d at c = %0d, read of thread %0d register %0d with access cycle %s = %0d",
 +      b.name, b.thread, c, b.address[5:3], b.address[2:0], busy_cycle_name(b.offset), x);
 +    if (a != NEVER) where = {where, $sformatf(", core reset from %s to %s", busy_cycle_name(b.reset_at), busy_cycle_name(b.reset_at + b.reset_length))};
++    if (a != NEVER && core_cycle_at(edge_time) > a && core_cycle_at(edge_time) < a + b.reset_length) where = {where, ", requested during it"};
 +    if (b.cfg_cut >= 0) where = {where, $sformatf(", cfg reset %0d cfg_clk cycles into the transfer", b.cfg_cut)};
 +    if (c - ((b.offset < 2) ? 9 - b.offset : 0) < now + 1 || (a != NEVER && a < now + 2)) fail({"bench: ", where, ": planned too late"});
 +    if (a != NEVER && x == a + 2) fail({"bench: ", where, ": access cycle in the uncertain a+2"});
@@ -415,10 +416,16 @@ index 892a3ef..0bdf046 100644
 +    busy_ones = 0;
 +    busy_cut = 0;
 +
-+    // BUSY ignores writes
-+    port_write(6'o02, state_word(model.state[0]) | 32'h8);
-+    port_read(6'o02, data);
-+    if (data[3]) fail($sformatf("busy: STATE of thread 0 reads %h after a write with bit 3 set and no command", data));
++    // BUSY ignores writes, and bit 3 of RESET and TRAPEN reads 0: every bit written with 1
++    // and read back, in each register of each thread, then the reset values again
++    for (int t = 0; t < THREADS; t++) begin
++      for (int r = 2; r >= 0; r--) begin
++        port_write({t[2:0], 3'(r)}, 32'hffff_ffff);
++        port_read({t[2:0], 3'(r)}, data);
++        if (data[3]) fail($sformatf("busy: register %0d of thread %0d reads %h after a write of all ones, with no command", r, t, data));
++      end
++      for (int r = 0; r < 3; r++) port_write({t[2:0], 3'(r)}, (r == 1) ? 32'd7 : 32'h0007_0060);
++    end
 +
 +    // every access cycle from c-1 to c+15, for each kind of command; the sequence of five
 +    // commands returns the thread to its start, and other threads count while BUSY reads 0
@@ -479,11 +486,15 @@ index 892a3ef..0bdf046 100644
    initial begin
      bench_errors = 0;
      now = -1;
-@@ -1809,6 +2017,7 @@ module irf_top_tb;
+@@ -1809,6 +2024,11 @@ module irf_top_tb;
        "resets": test_resets();
        "cutswap": test_cutswap();
        "handshake": test_handshake();
 +      "busy": test_busy();
++      "cfgport_busy": begin
++        test_cfgport();
++        test_busy();
++      end
        default: fail($sformatf("unknown test %s", test));
      endcase
      idle(16);

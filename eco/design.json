@@ -57,13 +57,12 @@
       "+test=pipeline +seed=4",
       "+test=traps +seed=5",
       "+test=wbfill +seed=6",
-      "+test=cfgport +seed=7",
+      "+test=cfgport_busy +seed=7",
       "+test=handshake +seed=8",
       "+test=resets +seed=9",
       "+test=resets +seed=10",
       "+test=cutswap +seed=11",
-      "+test=cleanwin +seed=12",
-      "+test=busy +seed=13"
+      "+test=cleanwin +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

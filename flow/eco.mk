@@ -64,3 +64,16 @@ irf_top-busy: irf_top-busy-synth irf_top-eco
 	  -o $(IRF_TOP_WORK)/busy_report.txt $(IRF_TOP_WORK)/busy.png \
 	  -- env QT_QPA_PLATFORM=offscreen $(IRF_BUSY_ORFS) IRF_STAGE=6_final IRF_SPEF=$(IRF_BUSY_RESULTS)/6_final.spef IRF_REPORT=$(IRF_TOP_WORK)/busy_report.txt IRF_IMAGE=$(IRF_TOP_WORK)/busy.png RUN_SCRIPT=$(IRF_TOP_COMMON)/report_stage.tcl RUN_LOG_NAME_STEM=8_9_report run
 	cat $(IRF_TOP_WORK)/busy_report.txt
+
+# The ECO's bench on the released RTL, where the BUSY case must fail: a design file and
+# configuration made from the ECO's, with the frozen RTL in place of the patched copy
+# and only the run that holds the BUSY case.
+ECO_RELEASED := $(ROOT)/build/eco_released
+.PHONY: eco-bench-released
+eco-bench-released: eco-sources
+	@mkdir -p $(ECO_RELEASED)
+	python3 -c 'import json, sys; d = json.load(open("eco/design.json")); d["files"] = [f.replace("build/eco/rtl/", "rtl/") for f in d["files"]]; d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "busy" in p]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_RELEASED)/design.json
+	sed -e 's|^design = .*|design = "build/eco_released/design.json"|' -e 's|^name = "irf_top-eco"|name = "irf_top-eco-released"|' signoff/irf_top_eco.toml > $(ECO_RELEASED)/irf_top_eco.toml
+	! signoff run $(ECO_RELEASED)/irf_top_eco.toml -j 1 --only design,bench --out build/signoff/eco_released > $(ECO_RELEASED)/bench.log 2>&1
+	grep -q 'SIGNOFF FAIL' $(ECO_RELEASED)/bench.log
+	grep -m 3 'ERROR.*busy:.*BUSY 0' build/signoff/eco_released/bench/run.*.log

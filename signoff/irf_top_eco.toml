@@ -67,3 +67,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement; the ECO's two new flops are stitched into the chains of their clocks"
+
+[frozen]
+start = "build/irf_top/results/asap7/irf_top/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cfg_port/_085__4", "u_cfg_port/read_hold[15]$_DFF_P_", "u_cfg_port/read_data[15]$_DFF_P_"]
+reason = "The tie cell u_cfg_port/_085__4 drove cfg_rdata[3], which BUSY now drives, and is removed. The two new registers are new sinks of the read-hold and read-data clock gates' leaf nets."
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_added"
+max = 120

@@ -88,7 +88,7 @@ foreach entry $cone_outputs {
 proc eco_net {id} {
   set id [resolve $id]
   if {![dict exists $::nets $id]} {
-    dict set ::nets $id [odb::dbNet_create [ord::get_db_block] eco_busy_$id]
+    dict set ::nets $id [odb::dbNet_create [ord::get_db_block] busy_$id]
   }
   return [dict get $::nets $id]
 }
@@ -127,7 +127,7 @@ foreach entry [concat $gates $cone_registers] {
 set cells [dict create]
 foreach entry $gates {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_db_name eco_[string map {/ _} $name]]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_db_name busy_[string map {/ _} $name]]]
   lappend added $inst
   dict set cells $name $inst
   dict for {pin id} $pins {
@@ -145,11 +145,11 @@ utl::info FLW 973 "eco: [llength $cone_registers] registers and [llength $gates]
 # in the south-west slot, so the seven busy bits are the nets that cross the top.
 foreach entry $gates {
   set inst [dict get $cells [lindex $entry 0]]
-  set sources [eco_source_registers $inst]
+  set sources [eco_source_registers $inst busy_]
   if {[llength $sources] && [eco_spread $sources] <= [ord::microns_to_dbu 20]} {
     lassign [eco_centre $sources] x y
   } else {
-    lassign [eco_sink_location $inst] x y
+    lassign [eco_sink_location $inst busy_] x y
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -162,7 +162,7 @@ set repeaters 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    incr repeaters [eco_repeat [$iterm getNet] $pitch BUFx4f_ASAP7_75t_R]
+    incr repeaters [eco_repeat [$iterm getNet] $pitch BUFx4f_ASAP7_75t_R busy_repeater]
   }
 }
 utl::info FLW 974 "eco: $repeaters repeaters on the long nets"

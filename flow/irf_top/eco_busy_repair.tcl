@@ -9,11 +9,13 @@ global_route -start_incremental
 
 # The change touched its new cells and the nets on their pins. Every other cell and net
 # is held, so that repair reaches only the new paths.
+source $results/cones.tcl
+set new_registers [lmap entry $cone_registers {eco_db_name [lindex $entry 0]}]
 set touched_cells {}
 set touched_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match eco_* $name] && ![string match *read_hold\\\[15\\\]* $name] && ![string match *read_data\\\[15\\\]* $name]} continue
+  if {![string match busy_* $name] && [lsearch -exact $new_registers $name] < 0} continue
   lappend touched_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -170,8 +170,9 @@ proc eco_driver {net} {
   return ""
 }
 
-# registers and other old cells that drive a new gate's fan-in, through new gates
-proc eco_source_registers {inst} {
+# registers and other old cells that drive a new gate's fan-in, through new gates,
+# which are those whose names start with prefix
+proc eco_source_registers {inst prefix} {
   set sources {}
   set pending [list $inst]
   set seen [dict create]
@@ -182,7 +183,7 @@ proc eco_source_registers {inst} {
       set driver [eco_driver [$iterm getNet]]
       if {$driver eq "" || [dict exists $seen $driver]} continue
       dict set seen $driver 1
-      if {[string match eco_* [$driver getName]]} {
+      if {[string match $prefix* [$driver getName]]} {
         lappend pending $driver
       } else {
         lappend sources $driver
@@ -193,7 +194,7 @@ proc eco_source_registers {inst} {
 }
 
 # location of the old cells or ports that a new gate's output reaches through new gates
-proc eco_sink_location {inst} {
+proc eco_sink_location {inst prefix} {
   set points {}
   set pending [list $inst]
   set seen [dict create]
@@ -211,7 +212,7 @@ proc eco_sink_location {inst} {
         set next [$load getInst]
         if {[dict exists $seen $next]} continue
         dict set seen $next 1
-        if {[string match eco_* [$next getName]]} {
+        if {[string match $prefix* [$next getName]]} {
           lappend pending $next
         } else {
           lappend points [eco_centre_of $next]
@@ -233,7 +234,7 @@ proc eco_sink_location {inst} {
 
 # Repeaters every pitch along the driver's row, then along the loads' column, when the
 # farthest load is more than one and a half pitches away. The last one takes every load.
-proc eco_repeat {net pitch master_name} {
+proc eco_repeat {net pitch master_name prefix} {
   set driver [eco_driver $net]
   if {$driver eq "" || [llength [$net getBTerms]]} {
     return 0
@@ -266,7 +267,7 @@ proc eco_repeat {net pitch master_name} {
       set x $tx
       set y [expr {$dy + ($ty > $dy ? 1 : -1) * ($along - $horizontal)}]
     }
-    set name eco_repeater_[incr ::eco_repeaters]
+    set name ${prefix}_[incr ::eco_repeaters]
     set repeater [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     [$repeater findITerm A] connect $input
