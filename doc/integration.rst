@@ -326,16 +326,26 @@ to the partition's is not in the figures.
      - ``core_clk``
      - not inverting
      - r09, r18
-   * - 28 and 29, the top
-     - 677 each
+   * - 28, the top
+     - 678
+     - ``core_clk``
+     - not inverting
+     - r20
+   * - 29, the top
+     - 677
      - ``core_clk``
      - inverting
-     - r18
+     - r18, r20
    * - 30, the top
-     - 20
+     - 21
      - ``cfg_clk``
-     - not inverting
-     - r18
+     - inverting
+     - r20
+
+These are the chains of revision 1.2, whose ECO adds the read-hold bit of
+BUSY to chain 28 and its ``cfg_clk`` read-data bit to chain 30. In revision
+1.1 chain 28 had 677 flops and inverted, and chain 30 had 20 flops and did
+not invert.
 
 Register port
 -------------
@@ -352,6 +362,11 @@ is valid while ``cfg_ack`` is 1. ``cfg_addr[5:3]`` selects the thread and
 map, the handshake and the outcome of an access that meets a window command
 are given in the Lannion-IRF interface specification, sections Register map,
 Handshake and Requests that meet.
+
+Revision 1.2 adds BUSY, the thread's stall after a window command, as a
+read-only bit 3 of STATE, which revision 1.1 reads as 0 (interface
+specification, section Busy flag). ``cfg_rdata[3]`` carries it. No pin, pin
+position, pin order, budget or other register bit changes.
 
 Obligations of the issuer
 -------------------------
