@@ -203,3 +203,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router, 0 deck
      - 1,958 irf_top, 3,326 irf_part
      - r19-make-signoff
+   * - r20
+     - irf_top, revision 1.2: BUSY flag ECO on the released top of r18 and r19
+     - GDS of the ECO; its sign-off run (30 checks passed, record without a row yet) and project checks
+     - +15.5 sign-off (+350.5 on the new path)
+     - 0
+     - +13.7 sign-off
+     - 0
+     - 0 router, 0 deck
+     - 1,967 irf_top
+     - r20-busy-eco
