@@ -6,10 +6,12 @@ The register file is delivered as the hard macro ``irf_top``, 401.328 x
 ``irf_part`` of 90.72 x 79.38 um in two rows, the spine between them, a
 north strip along its top edge and the window-state unit with the register
 port in the south-west slot. The chip reaches it at the pins on its four
-edges and at the bumps on its M9 supply straps. Both levels are signed off
-on run r19, ``make signoff`` from a clean checkout, whose release runs are
-release 1.1 (section Sign-off status). Its layout and figures equal those
-of run r18, which the tables below cite.
+edges and at the bumps on its M9 supply straps. It is delivered at
+revision 1.2, which adds the BUSY flag of the register port by an ECO on
+the routed top of revision 1.1. Both levels and the ECO are signed off on
+run r21, ``make signoff`` from a clean checkout, whose release runs are
+release 1.2 (section Sign-off status). The pins and the partitions' layout
+are those of runs r18 and r19, which the tables below cite.
 
 Pins
 ----
@@ -503,8 +505,9 @@ if an input is missing or a step fails, and then leaves neither a MANIFEST
 nor a partial folder behind. ``make signoff`` ends with it. Each timing
 session loads one corner. Times are in ps and capacitances in fF, as in the
 kit's Liberty files. The timing models of both levels state the kit's 320 ps
-as the maximum transition of every input. The current set of 30 files was
-made by ``make signoff`` on run r19.
+as the maximum transition of every input. The top's views are those of
+revision 1.2, from the BUSY ECO's final database. The current set of 30
+files was made by ``make signoff`` on run r21.
 
 .. list-table::
    :header-rows: 1
@@ -555,35 +558,39 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - 0
      - 78.7%
      - 30%
-   * - ``irf_top``
-     - r18
+   * - ``irf_top``, revision 1.2
+     - r21
      - 0
-     - 72.7%
+     - 72.8%
      - 30%
 
 Sign-off status
 ---------------
 
-Run r19 built both levels with ``make signoff`` from a clean checkout of
-commit 3841303 and ended in SIGNOFF PASS at both levels, with every project
-check passing. The release runs of release 1.1 repeated every check of both
-levels on the r19 build, compared the figures with runs/signoff.csv and
-passed (runs/r19-make-signoff.rst). Release 1.0 (run r18, commit a9cd8cd)
-has the same views and netlists. The project's list of open items is empty.
+The hand-off is revision 1.2, the BUSY ECO on the routed top of revision 1.1.
+Run r21 built both released levels and the ECO with ``make signoff`` from a
+checkout whose build folder began empty and ended in SIGNOFF PASS for
+``irf_part``, ``irf_top`` (revision 1.1) and ``irf_top-eco`` (revision 1.2),
+with every project check passing on both top databases. The release runs of
+release 1.2 repeated every check of the three configurations on the r21
+build, compared the figures with runs/signoff.csv and passed
+(runs/r21-release-1.2.rst). Releases 1.0 and 1.1 (runs r18 and r19) have the
+same partition views and revision 1.1 netlists. The project's list of open
+items is empty.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20 15 15
 
-   * - Timing of ``irf_top``, worst slack (ps)
+   * - Timing of ``irf_top``, revision 1.2, worst slack (ps)
      - Sign-off
      - Flat check
      - Run
    * - Setup, ``func``, SS
      - +15.5
      - +15.46
-     - r18
+     - r21
    * - Hold, FF
-     - +13.5
+     - +13.7
      - +8.04
-     - r18
+     - r21

@@ -1014,8 +1014,9 @@ The ECO's sign-off configuration (``signoff/irf_top_eco.toml``) has the same
 limits as the top and compares the result with the released database in its
 frozen table. Ports, pins, pin order and outline must be unchanged, no
 released cell may move, and the clock tree keeps its cells and places. The
-exceptions are the removed tie cell, the fill that is placed again in the
-gaps where the new cells stand, and the two new registers as clock sinks.
+exceptions are the removed tie cell and the two new registers as clock sinks.
+The fill, which the stage takes out and places again by row and site, is not
+counted by that check.
 
 What is not specified
 ---------------------

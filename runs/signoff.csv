@@ -36,3 +36,22 @@ irf_top,setup_slack_ns,0.01546
 irf_top,synth_cells,7911
 irf_top,timed_endpoints,8562
 irf_top,wire_length_um,374799
+irf_top-eco,bench_cycles,3411
+irf_top-eco,bench_operand_latency_cycles,5
+irf_top-eco,bench_operands_per_cycle,3
+irf_top-eco,bench_swap_reissue_cycles,13
+irf_top-eco,bench_workload_end_ns,4250
+irf_top-eco,bench_workload_start_ns,500
+irf_top-eco,cell_area_um2,1967.24
+irf_top-eco,core_area_um2,80402.1
+irf_top-eco,die_area_um2,80618.8
+irf_top-eco,excepted_endpoints,1108
+irf_top-eco,exceptions,13
+irf_top-eco,hold_slack_ns,0.013731
+irf_top-eco,max_delays_ns,1.25
+irf_top-eco,period_ns,1.25
+irf_top-eco,power_mw,135.407
+irf_top-eco,setup_slack_ns,0.015463
+irf_top-eco,synth_cells,7882
+irf_top-eco,timed_endpoints,8572
+irf_top-eco,wire_length_um,377726
