@@ -259,8 +259,10 @@ section Revision 1.2: the BUSY flag).
      - The interface gives b+4 (b+5 when the stage resolves late), and
        access cycle a+2 reads the counter as it stands when the stage
        resolves late.
-     - Bench run busy, core reset case: a save in the first cycle taken
-       after the reset and reads around it, against the model.
+     - Bench run cfgport_busy, core reset cases: a command at b+3 read in
+       b+4 to b+6 against the model. A command at b+2 is not tested, since
+       the bench's model takes that cycle as uncertain, and neither is a
+       read in a+2.
    * - R19
      - The interface said that a read requested during a core reset is
        served with BUSY 0. A request that reaches the core side after the
@@ -269,7 +271,11 @@ section Revision 1.2: the BUSY flag).
      - minor
      - Only a read held back by the core reset alone and served in b+2 or
        b+3 reads 0. Any other read returns the counter in its access cycle.
-     - Bench run busy, core reset and cfg reset cases.
+     - Bench run cfgport_busy: reads held back by a core reset and served
+       in b+2 or b+3 read 0, and reads cut by a cfg reset 0, 1 and 2 cycles
+       into the transfer are followed by a normal read. A read held back by
+       both resets with a command counting in its access cycle is not
+       tested.
    * - R20
      - Each new scan flop adds an inverting stage to its chain. The
        integration notes gave revision 1.1's chain lengths and polarities, so

@@ -213,3 +213,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router, 0 deck
      - 1,967 irf_top
      - r20-busy-eco
+   * - r21
+     - both levels and the BUSY ECO from a clean checkout by ``make signoff``; release 1.2
+     - GDS of both levels and of the ECO; sign-off of the three configurations, project checks, hand-off, release runs
+     - +15.5 sign-off, irf_top both revisions (+112.4 irf_part)
+     - 0
+     - +13.7 sign-off, irf_top-eco (+13.5 irf_top, +8.0 irf_part)
+     - 0
+     - 0 router, 0 deck
+     - 1,967 irf_top-eco, 1,958 irf_top, 3,326 irf_part
+     - r21-release-1.2

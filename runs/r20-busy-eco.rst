@@ -174,5 +174,12 @@ on the released RTL, where it fails as it must::
 
     ERROR cycle 28679: busy: save of thread 3 at c = 28626, read of thread 3 register 2 with access cycle c+2 = 28628: expected 00070159 (BUSY 1), read 00070151 (BUSY 0)
 
-Not checked: no mutant fell in the BUSY logic itself (see above), and the
-layout picture of the ECO shows the whole top, not the new cells apart.
+Not checked: no mutant fell in the BUSY logic itself (see above). The bench
+places each read's access cycle exactly, which holds in simulation because
+its synchronizers never resolve late, so BUSY's edges at c+2 and c+14 are
+checked for the early case only. It places no command at b+2 and no read in
+a+2 around a core reset, and no read held back by both resets with a
+command counting in its access cycle. That a cfg reset leaves the stall
+counters alone cannot be seen through BUSY, since the reset outlasts a
+stall. The layout picture of the ECO shows the whole top, not the new cells
+apart.

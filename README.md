@@ -9,15 +9,18 @@ thread-select crossbar, the bypass, the window-state unit and a register port
 on its own clock. Each thread has a hardened partition `irf_part` with its
 active window in flops and an eight-window backing store in two 64x64 SRAMs.
 The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
+Revision 1.2 adds a read-only BUSY flag to the register port's STATE register,
+made as a functional ECO on the routed top of revision 1.1.
 
-![routed top](runs/irf_top_final.png)
+![routed top, revision 1.2](runs/irf_top_eco.png)
 
-The routed top of runs r18 and r19, whose layouts are equal, after its clock
-trim and timing ECO: seven partitions (light blue) in two rows, the spine
-between them with the crossbar, the north strip along the top edge with the
-bypass and the write-back history, and the window-state unit and register
-port in the south-west slot. The routed partition is in
-runs/irf_part_final.png (run r09, whose layout r18 and r19 repeat).
+The routed top of revision 1.2 from run r21: seven partitions (light blue) in
+two rows, the spine between them with the crossbar, the north strip along the
+top edge with the bypass and the write-back history, and the window-state
+unit and register port in the south-west slot. The BUSY ECO's 95 cells stand
+at the east end of the spine, along it and in the south-west slot
+(runs/r20-busy-eco.rst). The routed partition is in runs/irf_part_final.png
+(run r09, whose layout r18 to r21 repeat).
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the integration notes with the pin order agreed with the
@@ -26,30 +29,34 @@ design review table is doc/design_review.rst.
 
 ## Status
 
-The design is signed off. Run r19 is `make -j 2 signoff
-SIGNOFF_FLAGS=--record` on a clone of commit 3841303 whose build folder
-began empty. It rebuilt both levels to GDS, the top's clock trim and timing
-ECO included, ran the sign-off command on each level and the project's
-checks (Vt, scan shift, four states, IR split and flat timing), wrote the
-hand-off views and ended with exit status 0. The release runs on the same
-build are release 1.1 (runs/r19-make-signoff.rst).
+The design is signed off at revision 1.2. Run r21 is `make -j 2 signoff
+SIGNOFF_FLAGS=--record` on a checkout whose build folder began empty. It
+rebuilt both released levels to GDS, the top's clock trim and timing ECO
+included, then the BUSY ECO from the released top, ran the sign-off command
+on `irf_part`, `irf_top` (revision 1.1) and `irf_top-eco` (revision 1.2) and
+the project's checks on both top databases (Vt, scan shift, four states, IR
+split and flat timing), wrote the hand-off views from the ECO's database and
+ended with exit status 0. The release runs on the same build are release 1.2
+(runs/r21-release-1.2.rst).
 
-| level | `make signoff`, run r19 | release 1.1, `signoff run --release` |
+| configuration | `make signoff`, run r21 | release 1.2, `signoff run --release` |
 |---|---|---|
-| `irf_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
-| `irf_top` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
+| `irf_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed, record 20 of 20 |
+| `irf_top`, revision 1.1 | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed, record 21 of 21 |
+| `irf_top-eco`, revision 1.2 | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, record 21 of 21 |
 
-The partition's views and the top's netlists of r19 equal those of run r18
-(release 1.0, commit a9cd8cd) byte for byte. Commit 3841303 changed only
-the bench, whose build it made faster. signoff/pending lists no open item.
-The runs are in runs/index.rst.
+The partition's views and the released top's netlists of r21 equal those of
+runs r18 and r19 byte for byte. signoff/pending lists no open item. The runs
+are in runs/index.rst.
 
 RTL freeze: the RTL was frozen at commit 0326035. One change followed, the
 clean-window trap rule of the window-state unit (commit 9e11f84,
-runs/r13-clean-window-trap.rst), from a failing bench run.
+runs/r13-clean-window-trap.rst), from a failing bench run. Revision 1.2's
+change is the patch eco/busy_flag.patch, which make applies to a copy of the
+RTL, model and bench, so the frozen files build revision 1.1 as released.
 
-Every figure below is from run r19, whose figures equal r18's, unless the
-row names another run.
+Every figure below is that of revision 1.2 from run r21 unless the row names
+another run or level.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,20 +65,22 @@ row names another run.
 | swap reissue | 13 cycles at most | 13 | same |
 | setup slack, irf_part, SS, both modes | 0 | +112.4 ps | sign-off |
 | hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | sign-off |
-| setup and hold slack, irf_top, every mode | 0 | +15.5 ps, +13.5 ps | sign-off |
+| setup and hold slack, irf_top, every mode | 0 | +15.5 ps, +13.7 ps | sign-off |
+| setup slack of the BUSY path, SS | 0 | +350.5 ps | r20 |
 | flat setup at SS, hold at FF, both levels | 0 | +15.46 ps, +8.04 ps | checks/flat_timing |
 | insertion from the corner pin, SS | 595 ps | 581.3 ps | checks/flat_timing |
-| skew across the hierarchy | 100 ps | 63.7 ps at SS, 40.5 ps at FF | checks/flat_timing |
-| clock slew, irf_top, TT | 60 ps | met | sign-off clocks |
-| slew, both levels | 0.32 ns | met at every pin | sign-off electrical, checks/flat_timing |
+| skew across the hierarchy | 100 ps | 63.7 ps at SS, 40.4 ps at FF | checks/flat_timing |
+| clock slew, TT | 60 ps | 41.8 ps irf_top, 38.4 ps irf_part | sign-off clocks |
+| slew, SS, worst pin | 0.32 ns | 0.280 ns irf_top, 0.290 ns irf_part; no pin over in the flat view | sign-off electrical, checks/flat_timing |
 | IR drop, irf_part, from its M6 pins | 1.0% share of 3% | 0.985% VDD, 0.851% VSS | sign-off |
 | IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS | sign-off, checks/ir_split |
 | IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS | checks/ir_split |
 | power of the workload, TT | | 135.4 mW top with partitions, 17.97 mW a partition | sign-off |
 | DRC, LVS, both levels | clean | pass | sign-off |
-| total placed cells | about 196,000 | 194,359 (7 x 25,759 + 14,046) | sign-off placement |
+| ECO: cells added, removed, moved | goals 120, 1, 0 | 95, 1, 0 | sign-off frozen |
+| total placed cells | about 196,000 | 194,453 (7 x 25,759 + 14,140) | sign-off placement |
 | SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl |
-| RVT share | 30% at least | 78.7% irf_part, 72.7% irf_top | checks/vt_report.tcl |
+| RVT share | 30% at least | 78.7% irf_part, 72.8% irf_top | checks/vt_report.tcl |
 | partition utilization | 54% | 53.4% | sign-off placement |
 | channels between partitions | 12 um at most | 8.2 um | r16, same floorplan |
 | die | 401.328 x 200.880 um, 80,619 um2 | as specified | sign-off placement |
@@ -85,21 +94,23 @@ SIGNOFF PASS at both levels signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, lock, design, bench and mutants of the ECO's configuration, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
 | `make irf_part-final`, `make irf_part-abstract` | the partition to GDS, and its views for the top (LEF, one Liberty file a corner) |
 | `make irf_top-final` | the top to GDS on the partition's views |
-| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO stage while the partition's sign-off runs), the top's sign-off run, `make checks`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
-| `make handoff` | the views for chip integration from both levels' final databases into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
-| `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with slew, skew and insertion across the hierarchy |
-| `make checks-bad` | each own check, and the hand-off's input and GDS checks, once on a bad input, where it must fail |
+| `make irf_top-eco` | revision 1.1's clock trim and timing ECO on the routed top, the released database |
+| `make irf_top-busy` | revision 1.2: the BUSY ECO on the released database (synthesis of the patched RTL, cones copied in, placement with the released cells held, scan stitch, incremental route, extraction, repair of the new cells, final and GDS) |
+| `make eco-sources` | the patched copy of the RTL, model and bench under build/eco, from eco/busy_flag.patch |
+| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO and the BUSY ECO while the partition's sign-off runs), the sign-off runs of both top configurations, `make checks`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
+| `make handoff` | the views for chip integration from the partition's and the BUSY ECO's final databases into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
+| `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with slew, skew and insertion across the hierarchy, for revision 1.1 and again for revision 1.2 (`make checks-eco`) |
+| `make checks-bad` | each own check, the hand-off's input and GDS checks, and the ECO's BUSY case on the released RTL, once on a bad input, where it must fail |
 
 `build/` holds every result and is not committed. Every stage saves its
 database and reruns only when the content of its inputs changes.
 
-`make ci` took 7.0 minutes on commit 3841303, on a fresh clone beside the
-partition's routing in a sign-off make, against an aim of 20. Its six
-sign-off runs go side by side: the benches took 119 and 120 s, coverage 120
-and 122 s, the partition's mutants 113 s and the top's 193 s. Before that
-commit the bench's C++ took 25 minutes to compile and `make ci` 35.5
-minutes, because the simulator inlined the bench's cycle task at each of its
-calls.
+`make ci` took 7.4 minutes (445 s) on commit e10ccab, on a fresh clone
+beside a sign-off make that was building the BUSY ECO, against an aim of 20.
+Its eight sign-off runs go side by side: the three benches took 144 to 202 s,
+the two coverage runs 146 and 151 s and the three mutant runs 136 to 371 s.
+Commit 3841303 brought the bench's build from 25 minutes to about two, since
+the simulator had inlined the bench's cycle task at each of its calls.
