@@ -30,14 +30,16 @@ design review table is doc/design_review.rst.
 ## Status
 
 The design is signed off at revision 1.2. Run r21 is `make -j 2 signoff
-SIGNOFF_FLAGS=--record` on a checkout whose build folder began empty. It
+SIGNOFF_FLAGS=--record` on a checkout whose build folder began empty, cloned
+at commit 4475480 and fast-forwarded to commit e10ccab before any stage that
+the later commits changed had run. It
 rebuilt both released levels to GDS, the top's clock trim and timing ECO
 included, then the BUSY ECO from the released top, ran the sign-off command
 on `irf_part`, `irf_top` (revision 1.1) and `irf_top-eco` (revision 1.2) and
 the project's checks on both top databases (Vt, scan shift, four states, IR
 split and flat timing), wrote the hand-off views from the ECO's database and
-ended with exit status 0. The release runs on the same build are release 1.2
-(runs/r21-release-1.2.rst).
+ended with exit status 0. The release runs on the same build, at commit
+14e7360 with the recorded figures, are release 1.2 (runs/r21-release-1.2.rst).
 
 | configuration | `make signoff`, run r21 | release 1.2, `signoff run --release` |
 |---|---|---|
@@ -76,14 +78,14 @@ another run or level.
 | IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS | sign-off, checks/ir_split |
 | IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS | checks/ir_split |
 | power of the workload, TT | | 135.4 mW top with partitions, 17.97 mW a partition | sign-off |
-| DRC, LVS, both levels | clean | pass | sign-off |
+| DRC, LVS, both levels | clean | DRC 0 judged markers in the windows drawn (173 of 861 at the top, 36 of 80 in the partition; rules that stock blocks break too are not judged), LVS traced with no error | sign-off |
 | ECO: cells added, removed, moved | goals 120, 1, 0 | 95, 1, 0 | sign-off frozen |
 | total placed cells | about 196,000 | 194,453 (7 x 25,759 + 14,140) | sign-off placement |
 | SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl |
 | RVT share | 30% at least | 78.7% irf_part, 72.8% irf_top | checks/vt_report.tcl |
 | partition utilization | 54% | 53.4% | sign-off placement |
 | channels between partitions | 12 um at most | 8.2 um | r16, same floorplan |
-| die | 401.328 x 200.880 um, 80,619 um2 | as specified | sign-off placement |
+| die | 401.328 x 200.880 um, 80,619 um2 | 401.328 x 200.880 um, 80,619 um2 | sign-off placement |
 
 ## Use
 
