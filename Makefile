@@ -126,3 +126,4 @@ ci-place: irf_part-place
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/lp.mk

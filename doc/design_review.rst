@@ -11,7 +11,16 @@ reviewed by one reader who had no part in it and had the requirements, the
 specification and the figures of run r11. Rows R18 to R23 are the review of
 revision 1.2, the BUSY flag ECO, by one reader who had no part in its plan and
 had the requirements, the interface specification and the plan (specification,
-section Revision 1.2: the BUSY flag).
+section Revision 1.2: the BUSY flag). Row R24 is a weakness of the bench
+that the review of release 1.2 found. Rows R25 to R28 are the review of
+revision 1.3, the partition's power, by one reader who had no part in its
+plan and had the requirements, the specification with the plan (section
+Revision 1.3: partition power), the patch and the flow scripts. The
+reader's checks that found no fault (the patched partition run beside the
+released one for 198,000 cycles with every output, window register and
+macro row compared, scan shift through the new gates, macro placement, the
+workload's activity of partition 0 against the other six) are in the run
+record of revision 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +326,62 @@ section Revision 1.2: the BUSY flag).
        wires may be routed again. The number of rerouted nets is reported.
      - Sign-off frozen figure nets_rerouted, and the flat check's skew and
        insertion on the ECO's database.
+   * - R24
+     - A window command that traps, issued at a-1 or a of a core reset,
+       must still raise its trap request (specification, section Cycles
+       around the core reset: the trap request is taken up to a). The
+       model accepts the request at a-1 to a+1 as optional, so an RTL that
+       dropped it at a-1 or a would pass the bench.
+     - minor
+     - None in the bench, which is locked from revision 1.3 on. By the
+       specification the request is registered at the end of c+1, before
+       the synchronized reset (from a+2) clears the window-state unit, but
+       no run checks that the RTL does so. Known weakness of the bench,
+       listed in the README.
+     - Not covered. The test it needs: a trapping save at a-1 and one at a,
+       each alone, with the model requiring ``trap_valid`` and the request's
+       fields at c+2.
+   * - R25
+     - The clock tree stage of revision 1.3 stopped with signal 11 in
+       ``repair_design`` after the gates' rebalance had destroyed the freed
+       clock buffers, so no tree database and nothing after it came out.
+       The released flow passes the same stage, and the same edits pass in
+       a session of their own.
+     - serious
+     - The clock edits end the tree stage's session by saving the database,
+       and scan stitching and repair run in a session of their own on it
+       (``flow/irf_part/lp_post_clock.tcl``).
+     - The partition's flow of revision 1.3 in ``make signoff``; CI does
+       not reach the tree.
+   * - R26
+     - The plan claimed that the partition's boundary arcs and insertion
+       stay as released. With the snapshot gated, the tree builder put four
+       delay stages ahead of the register tree where the released tree has
+       one: the boundary registers arrived about 39 ps later at SS, the
+       latest sink 28 ps later and the skew inside the partition rose from
+       38 to 60.5 ps. On revision 1.2's flat figures that is about 609 ps of
+       insertion against 595 ps.
+     - serious
+     - The snapshot keeps revision 1.2's logic, and the macros' clock gates
+       are held out of the tree builder and balanced after it
+       (specification, section Revision 1.3: partition power).
+     - ``make check-lp-arcs`` (insertion and delay arcs of the slow view
+       against revision 1.2's), ``make check-flat-lp`` and the top's
+       sign-off timing with the new views.
+   * - R27
+     - The top's configuration of revision 1.3 named revision 1.2's top GDS,
+       merged with the released partition, so its DRC and LVS never saw the
+       layout that is handed off.
+     - serious
+     - ``files.odb`` and ``files.gds`` name the top of revision 1.3, whose
+       GDS is merged with the new partition's (``make irf_top_lp-gds``),
+       and the hand-off takes its top from the same folder.
+     - Sign-off drc and lvs of ``irf_top-lp``.
+   * - R28
+     - The first macro gate balance moved the gate in each round without
+       measuring the result, swung between two taps and ended 48.5 ps after
+       the flops' mean.
+     - minor
+     - Each candidate tap is tried and measured, and the best is kept.
+     - The tree stage's report of the macro clock pins against the flops'
+       mean.

@@ -1018,6 +1018,152 @@ exceptions are the removed tie cell and the two new registers as clock sinks.
 The fill, which the stage takes out and places again by row and site, is not
 counted by that check.
 
+Revision 1.3: partition power
+-----------------------------
+
+Revision 1.3 is a new partition with the abstract of revision 1.2's, placed in
+revision 1.2's top layout as it stands, the way a hard macro is revised under
+a finished top. Its aim is the power of the partition on the sign-off
+workload, which the top counts seven times. The ports, the register map and
+every cycle at the ports are those of revision 1.2, and the released RTL and
+bench build revision 1.2 as released. The partition's change is the patch
+``eco/part_power.patch``, which ``make lp-sources`` applies to a copy of the
+RTL under ``build/lp``. The targets are 14.38 mW for the partition (20% below
+revision 1.2) and 110.3 mW for the top with its own 9.6 mW unchanged, as goals
+of the configurations ``signoff/irf_part_lp.toml`` and
+``signoff/irf_top_lp.toml``. Every other target holds as for revision 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads 17.97 mW for the partition at TT on the workload (run r21).
+Of this, 2.40 mW is the specification's fixed 1.2 mW for each macro, which
+sign-off adds to the macros' own Liberty power. The Liberty power of the two
+macros is another 8.87 mW, nearly all of it the internal energy of their clock
+pins (1.345 pJ an edge on each of ``rclk`` and ``wclk``), which the view
+charges on every edge whatever the enables. Both clocks are on ``core_clk``,
+so the macros draw it in every cycle, although the swap sequencer uses them
+in eight cycles of a swap. The logic's 6.70 mW splits as follows (runs/ record
+of revision 1.3, from sign-off's instance table and the final netlist).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Unit
+     - mW
+     - Cause
+   * - read muxes (cones of the output registers)
+     - 2.59
+     - the read indexes change in every cycle with the broadcast, whichever
+       thread reads
+   * - clock tree and gates
+     - 1.37
+     - 1,417 flops on free-running leaves, 1,024 of them the snapshot
+   * - swap snapshot, registers
+     - 0.98
+     - the shift registers are clocked in every cycle
+   * - window array, registers and next-value selects
+     - 0.89
+     - the write-back data registers follow the broadcast, and their fan-out
+       to 31 selects switches with them
+   * - write-back registers and their inputs
+     - 0.39
+     - loaded in every cycle
+   * - read output registers
+     - 0.22
+     - clocked in every cycle
+   * - the rest
+     - 0.26
+     - sequencer, read index registers, ports, scan
+
+Leakage is 0.27 mW, of which the macros are 0.26 mW. Swapping logic from LVT
+to RVT therefore has nothing to recover.
+
+Changes
+~~~~~~~
+
+Each change has its cause in the table above and keeps every cycle at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Logic
+   * - macro clock gates
+     - ``irf_sram_64x64`` gains a clock gate (``irf_clock_gate``, SE on
+       ``scan_en``) that drives both ``rclk`` and ``wclk``, enabled by the
+       OR of its two enables. The macro only acts on an edge with an enable
+       set, so the gated clock gives the same reads and writes.
+   * - read index isolation
+     - The three read indexes are ANDed with ``read_valid`` after the read
+       register (``irf_isolate``, library AND gates that synthesis cannot
+       fold away). Without a read the muxes select register 0 and stay
+       still. With a read the index is passed as it is, and the output
+       register still takes zero without a read.
+
+Three more candidates were tried and left out. Clock gates on the two
+snapshot shift registers, one a 64-bit slot enabled by ``swp_req_q |
+active``, gave the same cycles at the ports, but with 1,024 more flops behind
+gates the tree builder put three more delay stages ahead of the free-running
+register tree. The flops' mean arrival at SS came 31 ps later and the latest
+sink 28 ps later at the tree stage, against the 13.7 ps that the top's
+insertion had left, so the snapshot keeps revision 1.2's logic. The same
+isolation as the read indexes on the write-back data (128 gates) grew the
+synthesized logic by 90 um2, since the selects behind it mapped to larger
+cells, which would put the partition over its 54% utilization for about
+0.6 mW. Clock gates on the edge registers (read, write-back and output
+registers) would move the clock arrival at the boundary flops, on which the
+partition's timing views and the top's hold at its boundary rest, so they are
+left for a revision that closes the top again.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for revision 1.2. A macro's clock gate is held out of
+the tree builder, as the macro pins are in revision 1.2, since the builder
+otherwise balanced the gates' short branches against the register tree with
+delay stages ahead of it, which made the whole tree later (about 26 ps on the
+flops' mean at SS). After the tree each gate drives its macro's two clock
+pins itself, stands beside them, and takes its clock from the register tree
+net that brings the pins nearest the flops' mean, chosen among twelve
+candidates anywhere in the partition by measuring each, since the gate's
+stage (about 88 ps at SS) needs a tap well up the tree. This takes the place of the released
+partition's clock buffer a macro. The macro clock pins stay in the skew and
+are balanced with the flops as before.
+
+Keeping the abstract
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, pin and macro placement scripts are those of revision 1.2 and
+place the ports, pins and macros from the same queries, so the abstract LEF
+comes out the same, and ``make check-lp-abstract`` compares the two LEF files
+byte for byte. The frozen table of ``irf_part-lp`` checks ports, pin shapes,
+pin order and outline against the released partition. Every standard cell is
+placed anew, so placement is not kept. The top of revision 1.3 is revision
+1.2's database, whose frozen table keeps every item. Its GDS is merged again
+with the new partition's layout.
+
+The top's timing rests on the partition's boundary arcs and clock insertion.
+They come from the new timing views, and flat timing (``make check-flat-lp``)
+takes revision 1.2's top with the new partition's netlist and parasitics.
+Revision 1.2's figures are the bar: the flat insertion at SS had 13.7 ps to its
+595 ps limit and the skew 63.7 of 100 ps.
+
+Verification
+~~~~~~~~~~~~
+
+The bench and model are those of revision 1.2's partition, unchanged, since
+the change is invisible at the ports. The partition's configuration runs the
+released bench on the patched partition with the released top, and the top's
+configuration runs the BUSY bench of revision 1.2 on both patches. Equivalence
+and the RTL check prove the netlist against the patched RTL. Mutants and
+coverage run on the patched RTL. A mutant that only keeps a gate or an
+isolation enable on changes no output, and is listed with that reason. One
+that changes the function and escapes the bench is an open item.
+
 What is not specified
 ---------------------
 

@@ -47,7 +47,7 @@ check-flat:
 	checks/flat_timing
 
 # each check once on a bad input, where it must fail
-checks-bad: check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad handoff-bad eco-bench-released
+checks-bad: check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad check-liberty-arcs-bad handoff-bad eco-bench-released
 
 check-vt-bad:
 	@mkdir -p $(CHECKS_OUT)
@@ -76,6 +76,18 @@ check-flat-bad:
 	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_bad.txt checks/flat_timing $(CHECKS_OUT)/flat_bad
 	# the 250 ps cut must show in the setup figure itself, since the good design misses too
 	awk '/^slow_func: setup WNS/ { found = 1; if ($$4 + 0 > -200) exit 1 } END { if (!found) exit 1 }' $(CHECKS_OUT)/flat_bad.txt
+
+# the 50 ps must show as the one slower arc, not as a model that the check cannot read
+.PHONY: check-liberty-arcs-bad
+check-liberty-arcs-bad:
+	python3 tests/cases/liberty_arcs_bad.py $(CHECKS_OUT)/liberty_arcs_bad $(PART_ABSTRACT)/irf_part_slow.lib
+	! checks/liberty_arcs $(PART_ABSTRACT)/irf_part_slow.lib $(CHECKS_OUT)/liberty_arcs_bad/irf_part_slow.lib \
+	  > $(CHECKS_OUT)/liberty_arcs_bad.txt
+	grep -x 'slower rd_data_a\[63\] from core_clk rising_edge cell_rise: .* (+50.000)' $(CHECKS_OUT)/liberty_arcs_bad.txt
+	grep -x 'FAIL liberty_arcs: 1 of [0-9]* arcs slower than released by more than 0 ps' $(CHECKS_OUT)/liberty_arcs_bad.txt
+	checks/liberty_arcs $(PART_ABSTRACT)/irf_part_slow.lib $(PART_ABSTRACT)/irf_part_slow.lib \
+	  > $(CHECKS_OUT)/liberty_arcs_good.txt
+	tail -n 2 $(CHECKS_OUT)/liberty_arcs_good.txt
 
 # the same checks on the BUSY ECO's database, netlist, RTL and sign-off report
 CHECKS_BUSY := build/irf_top/results/asap7/irf_top/busy

@@ -5,7 +5,7 @@ TOP_SYNTH := $(IRF_TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-serial ci-flow ci-early-part ci-early-top ci-floorplan
 
-# nine jobs (make -j 9): eight sign-off runs and the serial chain, 16 threads at the most
+# fourteen jobs (make -j 14): thirteen sign-off runs and the serial chain, 23 threads at the most
 ci: ci-function ci-serial
 	@echo "ci: all checks passed"
 
@@ -15,25 +15,28 @@ ci: ci-function ci-serial
 # and coverage run, 2 for the partition's mutants and for the ECO's, and 3 for the top's, whose
 # equivalence proofs after the compile are the end of the critical path. irf_top_eco is the
 # BUSY ECO's configuration, on the patched copy of the RTL and bench; its coverage runs in
-# make signoff.
-CI_LEVELS := irf_part irf_top irf_top_eco
+# make signoff. irf_part_lp and irf_top_lp are revision 1.3's, on the patched copy of the
+# partition's RTL; the top's coverage is revision 1.2's.
+CI_LEVELS := irf_part irf_top irf_top_eco irf_part_lp irf_top_lp
 CI_BENCH := $(addprefix ci-bench-,$(CI_LEVELS))
-CI_COVERAGE := $(addprefix ci-coverage-,irf_part irf_top)
+CI_COVERAGE := $(addprefix ci-coverage-,irf_part irf_top irf_part_lp)
 CI_MUTANTS := $(addprefix ci-mutants-,$(CI_LEVELS))
 .PHONY: $(CI_BENCH) $(CI_COVERAGE) $(CI_MUTANTS)
 
 ci-function: $(CI_BENCH) $(CI_COVERAGE) $(CI_MUTANTS)
 
-$(CI_BENCH): ci-bench-%: eco-sources
+$(CI_BENCH): ci-bench-%: eco-sources lp-sources
 	signoff run signoff/$*.toml -j 1 --only lock,design,bench --out $(CI_OUT)/$*.bench
 
-$(CI_COVERAGE): ci-coverage-%: eco-sources
+$(CI_COVERAGE): ci-coverage-%: eco-sources lp-sources
 	signoff run signoff/$*.toml -j 1 --only coverage --out $(CI_OUT)/$*.coverage
 
 CI_MUTANTS_THREADS_irf_part := 2
 CI_MUTANTS_THREADS_irf_top := 3
 CI_MUTANTS_THREADS_irf_top_eco := 2
-$(CI_MUTANTS): ci-mutants-%: eco-sources
+CI_MUTANTS_THREADS_irf_part_lp := 2
+CI_MUTANTS_THREADS_irf_top_lp := 2
+$(CI_MUTANTS): ci-mutants-%: eco-sources lp-sources
 	signoff run signoff/$*.toml -j $(CI_MUTANTS_THREADS_$*) --only mutants --out $(CI_OUT)/$*.mutants
 
 # flow and own checks, one at a time

@@ -1,19 +1,21 @@
-# views for chip integration from both levels' final databases, rebuilt whole on every call;
-# the top's views are those of revision 1.2, the BUSY ECO's variant
+# views for chip integration from revision 1.3, rebuilt whole on every call: the new
+# partition's final database, and revision 1.2's top with its GDS merged again
 HANDOFF_OUT := $(ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
-HANDOFF_PART_RESULTS := $(PART_RESULTS)
-HANDOFF_TOP_RESULTS := $(ROOT)/build/irf_top/results/asap7/irf_top/busy
+HANDOFF_PART_RESULTS = $(LP_RESULTS)
+HANDOFF_PART_VIEWS = $(LP_ABSTRACT)
+HANDOFF_TOP_RESULTS = $(IRF_TOP_LP_RESULTS)
 HANDOFF_SCRIPT := $(ROOT)/flow/handoff/handoff.sh
 HANDOFF_CORNERS := slow fast typical
 
-HANDOFF_INPUTS := $(addprefix $(HANDOFF_PART_RESULTS)/6_final.,odb gds spef) \
-  $(PART_ABSTRACT)/irf_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART_ABSTRACT)/irf_part_$(corner).lib) \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_PART_RESULTS)/6_final.,odb gds spef) \
+  $(HANDOFF_PART_VIEWS)/irf_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_VIEWS)/irf_part_$(corner).lib) \
   $(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb gds spef sdc)
 
-# the top's config names no typical corner, so its Liberty list is given here
-HANDOFF_TOP_ORFS = $(IRF_TOP_ORFS) \
-  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(PART_ABSTRACT)/irf_part_typical.lib'
+# the top's config names no typical corner, so its Liberty list is given here, and the
+# partition's views are revision 1.3's
+HANDOFF_TOP_ORFS = $(IRF_TOP_ORFS) IRF_PART_DIR=$(HANDOFF_PART_VIEWS) \
+  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(HANDOFF_PART_VIEWS)/irf_part_typical.lib'
 
 .PHONY: handoff handoff-inputs handoff-part handoff-top handoff-bad
 
@@ -30,7 +32,7 @@ handoff-inputs:
 
 handoff-part: handoff-inputs
 	$(HANDOFF_SCRIPT) irf_part $(HANDOFF_PART_RESULTS) $(ROOT)/constraints/irf_part.sdc \
-	  $(HANDOFF_OUT)/irf_part $(HANDOFF_WORK)/irf_part -views $(PART_ABSTRACT) -- $(PART_ORFS)
+	  $(HANDOFF_OUT)/irf_part $(HANDOFF_WORK)/irf_part -views $(HANDOFF_PART_VIEWS) -- $(PART_ORFS)
 
 handoff-top: handoff-inputs
 	$(HANDOFF_SCRIPT) irf_top $(HANDOFF_TOP_RESULTS) $(ROOT)/constraints/irf_top.sdc \

@@ -1,0 +1,91 @@
+# Revision 1.3: the partition with lower power, from a patch of its RTL applied to a copy
+# under build/lp. It builds with the partition's rules in a work folder of its own, with the
+# macros' clock gates held out of the tree and balanced after it.
+LP_PATCH := $(ROOT)/eco/part_power.patch
+LP_SOURCES := $(ROOT)/build/lp
+LP_STAMPS := $(LP_SOURCES)/stamps
+LP_FROZEN := $(wildcard $(ROOT)/rtl/*.v)
+LP_RTL := $(addprefix $(LP_SOURCES)/rtl/,irf_isolate.v irf_part.v irf_part_window.v irf_part_swap.v irf_sram_64x64.v irf_clock_gate.v irf_sync.v irf_sync_clear.v)
+LP_WORK := $(ROOT)/build/irf_part_lp
+LP_RESULTS := $(LP_WORK)/results/asap7/irf_part/lp
+LP_ABSTRACT := $(LP_WORK)/abstract
+LP_SCRIPTS := $(addprefix $(ROOT)/flow/irf_part/,lp_pre_cts.tcl lp_post_cts.tcl lp_post_clock.tcl) $(ROOT)/flow/common/clock_macro_gates.tcl
+LP_PART_MAKE = $(MAKE) --no-print-directory PART_WORK=$(LP_WORK) PART_RESULTS=$(LP_RESULTS) \
+  PART_STAMPS=$(LP_WORK)/stamps PART_ABSTRACT=$(LP_ABSTRACT) 'PART_RTL=$(LP_RTL)' \
+  'PART_BASE=$(PART_BASE) $(LP_SCRIPTS)' \
+  'PART_OVERRIDES=FLOW_VARIANT=lp IRF_PART_RTL="$(LP_RTL)" PRE_CTS_TCL=$(ROOT)/flow/irf_part/lp_pre_cts.tcl POST_CTS_TCL=$(ROOT)/flow/irf_part/lp_post_cts.tcl'
+
+.PHONY: lp-sources irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-abstract
+
+lp-sources:
+	$(STAGE) $(LP_STAMPS)/sources $(LP_SOURCES)/sources.log \
+	  -i $(LP_PATCH) $(LP_FROZEN) \
+	  -o $(LP_SOURCES)/rtl \
+	  -- sh -c 'rm -rf $(LP_SOURCES)/rtl && mkdir -p $(LP_SOURCES) && cp -r $(ROOT)/rtl $(LP_SOURCES)/ && patch -p1 -d $(LP_SOURCES) --no-backup-if-mismatch < $(LP_PATCH)'
+
+irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-abstract: irf_part_lp-%: lp-sources
+	$(LP_PART_MAKE) irf_part-$*
+
+# The top of revision 1.3 is revision 1.2's database. Only its GDS is merged again, with the
+# new partition's layout in place of the released one.
+IRF_TOP_LP_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/lp
+.PHONY: irf_top_lp-gds
+irf_top_lp-gds: irf_top-busy irf_part_lp-final
+	mkdir -p $(IRF_TOP_LP_RESULTS)
+	cp $(addprefix $(IRF_BUSY_RESULTS)/6_final.,odb def spef sdc v) $(IRF_TOP_LP_RESULTS)/
+	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/lp_gds $(IRF_TOP_WORK)/lp_gds.log \
+	  -i $(IRF_TOP_STAMPS)/busy_final $(LP_RESULTS)/6_final.gds \
+	  -o $(IRF_TOP_LP_RESULTS)/6_final.gds \
+	  -- $(IRF_TOP_ORFS) FLOW_VARIANT=lp ADDITIONAL_GDS=$(LP_RESULTS)/6_final.gds do-gds
+
+# the abstract of revision 1.3 must be revision 1.2's, since the top's layout rests on it
+.PHONY: check-lp-abstract
+check-lp-abstract: irf_part-abstract irf_part_lp-abstract
+	cmp $(PART_ABSTRACT)/irf_part.lef $(LP_ABSTRACT)/irf_part.lef
+	@echo "PASS lp abstract: the partition's LEF of revision 1.3 equals revision 1.2's"
+
+.PHONY: signoff-part-lp signoff-top-lp
+signoff-part-lp: irf_part_lp-abstract
+	signoff run signoff/irf_part_lp.toml -j 5 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_part-lp
+
+# its levels, power and ir checks read the new partition's report
+signoff-top-lp: irf_part_lp-abstract irf_top_lp-gds eco-sources
+	signoff run signoff/irf_top_lp.toml -j 7 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_top-lp
+
+# the project's checks on revision 1.3: its partition's database, the BUSY top with the
+# new partition's RTL, and flat timing of revision 1.2's top with the new partition
+LP_TOP_SOURCES := $(LP_SOURCES)/top_rtl
+.PHONY: lp-top-sources checks-lp check-vt-lp check-scan-lp check-xprop-lp check-ir-split-lp check-flat-lp
+lp-top-sources: eco-sources lp-sources
+	rm -rf $(LP_TOP_SOURCES)
+	cp -r $(ECO_SOURCES)/rtl $(LP_TOP_SOURCES)
+	cp $(addprefix $(LP_SOURCES)/rtl/,irf_isolate.v irf_part.v irf_part_window.v irf_part_swap.v irf_sram_64x64.v) $(LP_TOP_SOURCES)/
+
+checks-lp: check-lp-abstract check-lp-arcs check-vt-lp check-scan-lp check-xprop-lp check-ir-split-lp check-flat-lp
+
+check-vt-lp:
+	@mkdir -p $(CHECKS_OUT)
+	VT_DB=$(LP_RESULTS)/6_final.odb VT_LEVEL=irf_part VT_REPORT=$(CHECKS_OUT)/vt_irf_part_lp.txt \
+	  openroad -exit -no_init checks/vt_report.tcl
+
+check-scan-lp:
+	checks/scan_shift irf_part $(LP_RESULTS)/6_final.odb $(CHECKS_OUT)/scan_irf_part_lp
+
+check-xprop-lp: lp-top-sources
+	XPROP_RTL=$(LP_TOP_SOURCES) checks/xprop $(CHECKS_OUT)/xprop_lp
+
+check-ir-split-lp:
+	checks/ir_split build/signoff/irf_part-lp/report.json build/signoff/irf_top-lp/report.json irf_top-lp irf_part-lp
+
+check-flat-lp:
+	FLAT_TOP_NETLIST=$(CHECKS_BUSY)/6_final.v FLAT_TOP_SPEF=$(CHECKS_BUSY)/6_final.spef \
+	  FLAT_PART_NETLIST=$(LP_RESULTS)/6_final.v FLAT_PART_SPEF=$(LP_RESULTS)/6_final.spef \
+	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_timing_lp.txt checks/flat_timing $(CHECKS_OUT)/flat_timing_lp
+
+# the top's timing rests on the partition's boundary arcs and insertion at SS, which may not
+# be slower than revision 1.2's; hold is judged by the top's sign-off and flat timing
+.PHONY: check-lp-arcs
+check-lp-arcs: irf_part-abstract irf_part_lp-abstract
+	@mkdir -p $(CHECKS_OUT)
+	checks/liberty_arcs $(PART_ABSTRACT)/irf_part_slow.lib $(LP_ABSTRACT)/irf_part_slow.lib > $(CHECKS_OUT)/liberty_arcs_lp.txt; \
+	  status=$$?; grep -v '^ok' $(CHECKS_OUT)/liberty_arcs_lp.txt | tail -n 40; exit $$status
