@@ -7,11 +7,13 @@ The register file is delivered as the hard macro ``irf_top``, 401.328 x
 north strip along its top edge and the window-state unit with the register
 port in the south-west slot. The chip reaches it at the pins on its four
 edges and at the bumps on its M9 supply straps. It is delivered at
-revision 1.2, which adds the BUSY flag of the register port by an ECO on
-the routed top of revision 1.1. Both levels and the ECO are signed off on
-run r21, ``make signoff`` from a clean checkout, whose release runs are
-release 1.2 (section Sign-off status). The pins and the partitions' layout
-are those of runs r18 and r19, which the tables below cite.
+revision 1.3, whose partition draws less power on the same ports, in
+revision 1.2's top layout. Revision 1.2 added the BUSY flag of the register
+port by an ECO on the routed top of revision 1.1. The pins, the abstract of
+the partition, the top's layout and the register map are those of revision
+1.2, so the tables below, which cite runs r18 to r21, hold for revision 1.3.
+Only the partition's inside, its timing views, netlist and parasitics, and
+the top's merged GDS are new (section Sign-off status).
 
 Pins
 ----
@@ -505,9 +507,10 @@ if an input is missing or a step fails, and then leaves neither a MANIFEST
 nor a partial folder behind. ``make signoff`` ends with it. Each timing
 session loads one corner. Times are in ps and capacitances in fF, as in the
 kit's Liberty files. The timing models of both levels state the kit's 320 ps
-as the maximum transition of every input. The top's views are those of
-revision 1.2, from the BUSY ECO's final database. The current set of 30
-files was made by ``make signoff`` on run r21.
+as the maximum transition of every input. The views are those of revision
+1.3: the partition's from its own final database, and the top's from
+revision 1.2's database, with the top's GDS merged with the new partition's
+layout and its timing views written on the new partition's models.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,7 @@ irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-
 # new partition's layout in place of the released one.
 IRF_TOP_LP_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/lp
 .PHONY: irf_top_lp-gds
-irf_top_lp-gds: irf_top-busy irf_part_lp-final
+irf_top_lp-gds: irf_top-busy irf_part_lp-abstract
 	mkdir -p $(IRF_TOP_LP_RESULTS)
 	cp $(addprefix $(IRF_BUSY_RESULTS)/6_final.,odb def spef sdc v) $(IRF_TOP_LP_RESULTS)/
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/lp_gds $(IRF_TOP_WORK)/lp_gds.log \
@@ -50,7 +50,7 @@ signoff-part-lp: irf_part_lp-abstract
 
 # its levels, power and ir checks read the new partition's report
 signoff-top-lp: irf_part_lp-abstract irf_top_lp-gds eco-sources
-	signoff run signoff/irf_top_lp.toml -j 7 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_top-lp
+	signoff run signoff/irf_top_lp.toml -j 5 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_top-lp
 
 # the project's checks on revision 1.3: its partition's database, the BUSY top with the
 # new partition's RTL, and flat timing of revision 1.2's top with the new partition

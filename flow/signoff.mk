@@ -9,25 +9,23 @@ SIGNOFF_FLAGS ?=
 
 # The partition's views are built by a make of their own: the top's makefile picks its
 # views when it is read, and on a clean checkout that is before the partition exists.
-# The released partition's sign-off runs while the top, its BUSY ECO and revision 1.3's
-# partition are built. The top runs start after those, since their levels, power and ir
-# checks read a partition's report: revision 1.2's two tops beside revision 1.3's
-# partition, then revision 1.3's top. The project checks follow, since they read the final
-# databases and reports. -k and the status let every later step run after a failure. The
-# hand-off views are written from revision 1.3 after any verdict, and the verdict stays the
-# exit status.
+# Both partitions' sign-off runs go while the top, its BUSY ECO and revision 1.3's
+# partition are built. The three top runs follow side by side, since their levels, power
+# and ir checks read a partition's report, and the project checks after them, since they
+# read the final databases and reports. -k and the status let every later step run after
+# a failure. The hand-off views are written from revision 1.3 after any verdict, and the
+# verdict stays the exit status.
 signoff:
 	$(MAKE) irf_part-abstract
-	$(MAKE) -k signoff-part irf_top-busy irf_part_lp-abstract; status=$$?; \
-	$(MAKE) -k signoff-top signoff-eco signoff-part-lp || status=1; \
-	$(MAKE) -k signoff-top-lp || status=1; \
+	$(MAKE) -k signoff-part signoff-part-lp irf_top-busy irf_top_lp-gds; status=$$?; \
+	$(MAKE) -k signoff-top signoff-eco signoff-top-lp || status=1; \
 	$(MAKE) -k checks checks-lp || status=1; \
 	$(MAKE) handoff && exit $$status
 
 signoff-part: irf_part-abstract
 	signoff run signoff/irf_part.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_part
 
-# the two top runs of revision 1.2 go side by side with the new partition's under make -j 3
+# the three top runs go side by side under make -j 3
 signoff-top: irf_part-abstract irf_top-eco
 	signoff run signoff/irf_top.toml -j 5 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_top
 

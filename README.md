@@ -96,15 +96,19 @@ SIGNOFF PASS at both levels signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, lock, design, bench and mutants of the ECO's configuration, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage at both levels, lock, design, bench and mutants of revision 1.2's ECO configuration and of revision 1.3's two configurations with coverage of its partition, the partition through global placement with its flow checks, `signoff run --early` at both levels, the floorplan and scan check, the four-state reset check and the IR-split check on its bad case |
 | `make irf_part-final`, `make irf_part-abstract` | the partition to GDS, and its views for the top (LEF, one Liberty file a corner) |
 | `make irf_top-final` | the top to GDS on the partition's views |
 | `make irf_top-eco` | revision 1.1's clock trim and timing ECO on the routed top, the released database |
 | `make irf_top-busy` | revision 1.2: the BUSY ECO on the released database (synthesis of the patched RTL, cones copied in, placement with the released cells held, scan stitch, incremental route, extraction, repair of the new cells, final and GDS) |
 | `make eco-sources` | the patched copy of the RTL, model and bench under build/eco, from eco/busy_flag.patch |
-| `make -j 2 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO and the BUSY ECO while the partition's sign-off runs), the sign-off runs of both top configurations, `make checks`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
-| `make handoff` | the views for chip integration from the partition's and the BUSY ECO's final databases into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
+| `make lp-sources` | revision 1.3's copy of the RTL under build/lp, from eco/part_power.patch |
+| `make irf_part_lp-abstract` | revision 1.3's partition to GDS and its views, with the partition's rules in build/irf_part_lp |
+| `make irf_top_lp-gds` | revision 1.3's top: revision 1.2's database with its GDS merged again with the new partition |
+| `make -j 3 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO and the BUSY ECO, and revision 1.3's partition, while the released partition's sign-off runs), the sign-off runs of revision 1.2's two tops beside revision 1.3's partition, then revision 1.3's top, `make checks checks-lp`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
+| `make handoff` | the views for chip integration from revision 1.3 (the new partition's final database and revision 1.2's top merged with it) into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
 | `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with slew, skew and insertion across the hierarchy, for revision 1.1 and again for revision 1.2 (`make checks-eco`) |
+| `make checks-lp` | the same on revision 1.3, with its partition's LEF against revision 1.2's and its boundary arcs and insertion at SS against revision 1.2's (checks/liberty_arcs) |
 | `make checks-bad` | each own check, the hand-off's input and GDS checks, and the ECO's BUSY case on the released RTL, once on a bad input, where it must fail |
 
 `build/` holds every result and is not committed. Every stage saves its
