@@ -31,7 +31,7 @@ irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-
 IRF_TOP_LP_RESULTS := $(IRF_TOP_WORK)/results/asap7/irf_top/lp
 .PHONY: irf_top_lp-gds
 irf_top_lp-gds: irf_top-busy irf_part_lp-abstract
-	mkdir -p $(IRF_TOP_LP_RESULTS)
+	mkdir -p $(IRF_TOP_LP_RESULTS) $(IRF_TOP_WORK)/logs/asap7/irf_top/lp
 	cp $(addprefix $(IRF_BUSY_RESULTS)/6_final.,odb def spef sdc v) $(IRF_TOP_LP_RESULTS)/
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/lp_gds $(IRF_TOP_WORK)/lp_gds.log \
 	  -i $(IRF_TOP_STAMPS)/busy_final $(LP_RESULTS)/6_final.gds \
