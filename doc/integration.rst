@@ -566,20 +566,29 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - 0
      - 72.8%
      - 30%
+   * - ``irf_part``, revision 1.3
+     - r22
+     - 0
+     - 78.5%
+     - 30%
 
 Sign-off status
 ---------------
 
-The hand-off is revision 1.2, the BUSY ECO on the routed top of revision 1.1.
-Run r21 built both released levels and the ECO with ``make signoff`` from a
-checkout whose build folder began empty and ended in SIGNOFF PASS for
-``irf_part``, ``irf_top`` (revision 1.1) and ``irf_top-eco`` (revision 1.2),
-with every project check passing on both top databases. The release runs of
-release 1.2 repeated every check of the three configurations on the r21
-build, compared the figures with runs/signoff.csv and passed
-(runs/r21-release-1.2.rst). Releases 1.0 and 1.1 (runs r18 and r19) have the
-same partition views and revision 1.1 netlists. The project's list of open
-items is empty.
+The hand-off is revision 1.3, the new partition in revision 1.2's top. The
+pins, the partition's abstract, the top's layout and the register map are
+those of revision 1.2. Revision 1.3 is not signed off. Run r22 (``make
+signoff`` from a checkout whose build folder began empty) rebuilt revision
+1.2 as released, with SIGNOFF PASS for ``irf_part``, ``irf_top`` and
+``irf_top-eco``, and ended with SIGNOFF FAIL for ``irf_part-lp`` on 12 pins
+over the slew limit on one net of the partition, and for ``irf_top-lp`` on
+the partition's report and on a frozen check that cannot run on a database
+equal to its start (runs/r22-partition-power.rst). The new partition's
+boundary arcs at SS are slower than revision 1.2's, by up to 10.0 ps on the
+clock to ``rd_data``; with them the top's sign-off slack and its flat setup
+are unchanged, the flat hold is +13.29 ps and the insertion 573.13 ps. The
+open items are on signoff/pending. Revision 1.2, signed off on run r21
+(release 1.2, runs/r21-release-1.2.rst), is the last signed-off revision.
 
 .. list-table::
    :header-rows: 1

@@ -1162,7 +1162,8 @@ configuration runs the BUSY bench of revision 1.2 on both patches. Equivalence
 and the RTL check prove the netlist against the patched RTL. Mutants and
 coverage run on the patched RTL. A mutant that only keeps a gate or an
 isolation enable on changes no output, and is listed with that reason. One
-that changes the function and escapes the bench is an open item.
+that changes the function and escapes the bench is an open item. The
+measured figures are those of run r22 (runs/ index).
 
 What is not specified
 ---------------------

@@ -44,6 +44,14 @@ check-lp-abstract: irf_part-abstract irf_part_lp-abstract
 	cmp $(PART_ABSTRACT)/irf_part.lef $(LP_ABSTRACT)/irf_part.lef
 	@echo "PASS lp abstract: the partition's LEF of revision 1.3 equals revision 1.2's"
 
+# revision 1.3's top database must be revision 1.2's, byte for byte
+.PHONY: check-lp-top
+check-lp-top: irf_top_lp-gds
+	cmp $(IRF_BUSY_RESULTS)/6_final.odb $(IRF_TOP_LP_RESULTS)/6_final.odb
+	cmp $(IRF_BUSY_RESULTS)/6_final.def $(IRF_TOP_LP_RESULTS)/6_final.def
+	cmp $(IRF_BUSY_RESULTS)/6_final.v $(IRF_TOP_LP_RESULTS)/6_final.v
+	@echo "PASS lp top: the database, DEF and netlist of revision 1.3's top are revision 1.2's"
+
 .PHONY: signoff-part-lp signoff-top-lp
 signoff-part-lp: irf_part_lp-abstract
 	signoff run signoff/irf_part_lp.toml -j 5 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/irf_part-lp
@@ -61,7 +69,7 @@ lp-top-sources: eco-sources lp-sources
 	cp -r $(ECO_SOURCES)/rtl $(LP_TOP_SOURCES)
 	cp $(addprefix $(LP_SOURCES)/rtl/,irf_isolate.v irf_part.v irf_part_window.v irf_part_swap.v irf_sram_64x64.v) $(LP_TOP_SOURCES)/
 
-checks-lp: check-lp-abstract check-lp-arcs check-vt-lp check-scan-lp check-xprop-lp check-ir-split-lp check-flat-lp
+checks-lp: check-lp-abstract check-lp-top check-lp-arcs check-vt-lp check-scan-lp check-xprop-lp check-ir-split-lp check-flat-lp
 
 check-vt-lp:
 	@mkdir -p $(CHECKS_OUT)

@@ -223,3 +223,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router, 0 deck
      - 1,967 irf_top-eco, 1,958 irf_top, 3,326 irf_part
      - r21-release-1.2
+   * - r22
+     - revision 1.3, partition power: revision 1.2 from a clean checkout as released, the new partition in revision 1.2's top, by ``make signoff``
+     - GDS of the new partition and the merged top; sign-off of the five configurations, project checks of both revisions, hand-off from revision 1.3
+     - +15.5 sign-off, irf_top-lp (+91.8 irf_part-lp)
+     - 0
+     - +13.7 sign-off, irf_top-lp (+13.3 irf_part-lp)
+     - 0
+     - 0 router, 0 deck
+     - 1,967 irf_top-lp (revision 1.2's), 3,250 irf_part-lp
+     - r22-partition-power

@@ -68,14 +68,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement; the ECO's two new flops are stitched into the chains of their clocks"
 
+# The top of revision 1.3 is revision 1.2's database itself, which sign-off's frozen check
+# refuses as its own start (signoff/pending), so make check-lp-top compares the files too.
 [frozen]
 start = "build/irf_top/results/asap7/irf_top/busy/6_final.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "Revision 1.3 changes only the partition, whose abstract is that of revision 1.2, so the top is revision 1.2's database with every item kept."
-
-[[goal]]
-figure = "cells_added"
-max = 0
 
 [[goal]]
 figure = "power_mw"

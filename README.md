@@ -10,17 +10,23 @@ on its own clock. Each thread has a hardened partition `irf_part` with its
 active window in flops and an eight-window backing store in two 64x64 SRAMs.
 The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
 Revision 1.2 adds a read-only BUSY flag to the register port's STATE register,
-made as a functional ECO on the routed top of revision 1.1.
+made as a functional ECO on the routed top of revision 1.1. Revision 1.3 is a
+new partition with the same abstract and ports that takes the workload's
+power from 17.97 to 7.75 mW a partition and from 135.4 to 63.9 mW at the top,
+in revision 1.2's top layout. Revision 1.3 is not signed off: its partition
+has an open slew item (section Status).
 
-![routed top, revision 1.2](runs/irf_top_eco.png)
+![routed top, revision 1.3](runs/irf_top_eco.png)
 
-The routed top of revision 1.2 from run r21: seven partitions (light blue) in
+The routed top of revisions 1.2 and 1.3 (revision 1.3 keeps revision 1.2's
+top database, run r22 at commit 882dabe): seven partitions (light blue) in
 two rows, the spine between them with the crossbar, the north strip along the
 top edge with the bypass and the write-back history, and the window-state
 unit and register port in the south-west slot. The BUSY ECO's 95 cells stand
 at the east end of the spine, along it and in the south-west slot
-(runs/r20-busy-eco.rst). The routed partition is in runs/irf_part_final.png
-(run r09, whose layout r18 to r21 repeat).
+(runs/r20-busy-eco.rst). The routed partition of revision 1.3 is in
+runs/irf_part_lp.png (run r22), the released one in runs/irf_part_final.png
+(run r09, whose layout r18 to r22 repeat).
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the integration notes with the pin order agreed with the
@@ -29,33 +35,64 @@ design review table is doc/design_review.rst.
 
 ## Status
 
-The design is signed off at revision 1.2. Run r21 is `make -j 2 signoff
+Revision 1.2 is signed off (release 1.2, run r21). Revision 1.3 is built and
+judged, and is not signed off. Run r22 is `make -j 3 signoff
 SIGNOFF_FLAGS=--record` on a checkout whose build folder began empty, cloned
-at commit 4475480 and fast-forwarded to commit e10ccab before any stage that
-the later commits changed had run. It
-rebuilt both released levels to GDS, the top's clock trim and timing ECO
-included, then the BUSY ECO from the released top, ran the sign-off command
-on `irf_part`, `irf_top` (revision 1.1) and `irf_top-eco` (revision 1.2) and
-the project's checks on both top databases (Vt, scan shift, four states, IR
-split and flat timing), wrote the hand-off views from the ECO's database and
-ended with exit status 0. The release runs on the same build, at commit
-14e7360 with the recorded figures, are release 1.2 (runs/r21-release-1.2.rst).
+at commit c77142d and fast-forwarded to commits 5b347b0 and 882dabe before
+any stage that they changed had run (runs/r22-partition-power.rst). It
+rebuilt revision 1.2 as released (netlists, DEFs and views equal r21's byte
+for byte), built revision 1.3's partition and merged the top's GDS with it,
+ran the sign-off command on the five configurations and the project checks
+on both revisions, and wrote the hand-off views from revision 1.3. Its exit
+status is 2, from the items below.
 
-| configuration | `make signoff`, run r21 | release 1.2, `signoff run --release` |
+| configuration | `make signoff`, run r22 | release |
 |---|---|---|
-| `irf_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed, record 20 of 20 |
-| `irf_top`, revision 1.1 | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed, record 21 of 21 |
-| `irf_top-eco`, revision 1.2 | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, record 21 of 21 |
+| `irf_part` | SIGNOFF PASS, 27 checks passed | release 1.2 (r21): SIGNOFF PASS, 29 checks |
+| `irf_top`, revision 1.1 | SIGNOFF PASS, 29 checks passed | release 1.2 (r21): SIGNOFF PASS, 30 checks |
+| `irf_top-eco`, revision 1.2 | SIGNOFF PASS, 30 checks passed | release 1.2 (r21): SIGNOFF PASS, 31 checks |
+| `irf_part-lp`, revision 1.3 | SIGNOFF FAIL, 27 passed, electrical failed | not run |
+| `irf_top-lp`, revision 1.3 | SIGNOFF FAIL, 27 passed; frozen and goals stopped, levels failed | not run |
 
-The partition's views and the released top's netlists of r21 equal those of
-runs r18 and r19 byte for byte. signoff/pending lists no open item. The runs
-are in runs/index.rst.
+Open items of revision 1.3, on signoff/pending:
+
+- `irf_part-lp:electrical`: 9 pins at FF (worst 0.3255 ns) and 3 at SS
+  (0.3208 ns) over the 0.32 ns slew limit, all on one net of read port b's
+  isolated index. The fix is a scripted ECO on the routed partition that
+  splits the net; it was not made. The flat check (`flat_timing` row) fails
+  on the same net in each of the seven copies, and the top's `levels` check
+  fails on the partition's report.
+- `liberty_arcs`: the new partition's boundary arcs at SS are slower than
+  revision 1.2's (clock to `rd_data` up to 10.0 ps, input setup up to
+  47.3 ps), against the plan's bar of no slower; its insertion is 7.6 ps
+  earlier. With them the top's sign-off slack is unchanged (+15.5 ps setup,
+  +13.7 ps hold) and the flat check reads +15.46 ps setup, +13.29 ps hold
+  and 573.13 ps of insertion.
+- `irf_top-lp:frozen`, a fault of the sign-off command's use here (a `tool:`
+  row): the frozen check refuses a start equal to the final layout, and the
+  top of revision 1.3 is revision 1.2's database unchanged. `make
+  check-lp-top` compares the database, DEF and netlist byte for byte in its
+  place, and they are equal.
+
+Release 1.3 was not run, since the release bars allow no open item. The
+runs are in runs/index.rst.
+
+Known weakness of the bench, which is locked from revision 1.3 on: the model
+accepts the trap request of a window command issued at a-1 or a of a core
+reset as optional, while the specification says that it is always raised.
+The test it needs is a trapping save at a-1 and one at a, with the model
+requiring the request at c+2 (doc/design_review.rst, row R24). The gaps of
+the BUSY case stay as listed in rows R18 and R19 and in runs/r20-busy-eco.rst
+(no late synchronizer resolution, no command at b+2, no read in a+2, no read
+held back by both resets with a command counting).
 
 RTL freeze: the RTL was frozen at commit 0326035. One change followed, the
 clean-window trap rule of the window-state unit (commit 9e11f84,
 runs/r13-clean-window-trap.rst), from a failing bench run. Revision 1.2's
 change is the patch eco/busy_flag.patch, which make applies to a copy of the
 RTL, model and bench, so the frozen files build revision 1.1 as released.
+Revision 1.3's change is the patch eco/part_power.patch to the partition's
+RTL, applied to a copy in the same way; the bench and model are unchanged.
 
 Every figure below is that of revision 1.2 from run r21 unless the row names
 another run or level.
@@ -77,7 +114,8 @@ another run or level.
 | IR drop, irf_part, from its M6 pins | 1.0% share of 3% | 0.985% VDD, 0.851% VSS | sign-off |
 | IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS | sign-off, checks/ir_split |
 | IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS | checks/ir_split |
-| power of the workload, TT | | 135.4 mW top with partitions, 17.97 mW a partition | sign-off |
+| power of the workload, TT, irf_part | 14.38 mW at most (revision 1.3) | 7.747 mW revision 1.3 (17.969 revision 1.2) | r22, sign-off |
+| power of the workload, TT, irf_top with partitions | 110.3 mW at most (revision 1.3) | 63.868 mW revision 1.3 (135.407 revision 1.2) | r22, sign-off |
 | DRC, LVS, both levels | clean | DRC 0 judged markers in the windows drawn (173 of 861 at the top, 36 of 80 in the partition; rules that stock blocks break too are not judged), LVS traced with no error | sign-off |
 | ECO: cells added, removed, moved | goals 120, 1, 0 | 95, 1, 0 | sign-off frozen |
 | total placed cells | about 196,000 | 194,453 (7 x 25,759 + 14,140) | sign-off placement |
