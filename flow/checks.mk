@@ -47,7 +47,7 @@ check-flat:
 	checks/flat_timing
 
 # each check once on a bad input, where it must fail
-checks-bad: check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad check-liberty-arcs-bad handoff-bad eco-bench-released
+checks-bad: check-vt-bad check-scan-bad check-xprop-bad check-ir-split-bad check-flat-bad check-liberty-arcs-bad check-lp-bad handoff-bad eco-bench-released
 
 check-vt-bad:
 	@mkdir -p $(CHECKS_OUT)

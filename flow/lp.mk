@@ -97,3 +97,12 @@ check-lp-arcs: irf_part-abstract irf_part_lp-abstract
 	@mkdir -p $(CHECKS_OUT)
 	checks/liberty_arcs $(PART_ABSTRACT)/irf_part_slow.lib $(LP_ABSTRACT)/irf_part_slow.lib > $(CHECKS_OUT)/liberty_arcs_lp.txt; \
 	  status=$$?; grep -v '^ok' $(CHECKS_OUT)/liberty_arcs_lp.txt | tail -n 40; exit $$status
+
+# the two comparisons of revision 1.3, once on a different input, where each must fail
+.PHONY: check-lp-bad
+check-lp-bad:
+	@mkdir -p $(CHECKS_OUT)
+	sed '0,/RECT  /s/RECT  \([0-9.]*\) /RECT  1\1 /' $(PART_ABSTRACT)/irf_part.lef > $(CHECKS_OUT)/irf_part_bad.lef
+	! cmp -s $(PART_ABSTRACT)/irf_part.lef $(CHECKS_OUT)/irf_part_bad.lef
+	! cmp -s $(IRF_BUSY_RESULTS)/6_final.def $(IRF_TOP_WORK)/results/asap7/irf_top/eco/6_final.def
+	@echo "PASS lp bad: a LEF with one rectangle moved and the timing ECO's DEF both differ"
