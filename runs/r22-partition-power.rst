@@ -401,8 +401,9 @@ one net::
 
 The net is bit 2 of read port b's isolated index: the isolation gate
 drives an INVx13 LVT, which drives 56 OA211 inputs of that port's mux. The
-flow's own estimate read its far end under the limit with the 15% slew
-margin. The fix is a scripted ECO on the routed partition that splits the
+flow's repair, on estimated parasitics with the 15% slew margin, left it,
+and the flow's own final report shows the same 3 pins at SS (worst 320.81
+ps), which no step after routing repairs. The fix is a scripted ECO on the routed partition that splits the
 net with a buffer. It was not made, and the item is on signoff/pending.
 
 Boundary arcs and insertion

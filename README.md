@@ -152,9 +152,11 @@ SIGNOFF PASS at both levels signs the design off.
 `build/` holds every result and is not committed. Every stage saves its
 database and reruns only when the content of its inputs changes.
 
-`make ci` took 7.4 minutes (445 s) on commit e10ccab, on a fresh clone
-beside a sign-off make that was building the BUSY ECO, against an aim of 20.
-Its eight sign-off runs go side by side: the three benches took 144 to 202 s,
-the two coverage runs 146 and 151 s and the three mutant runs 136 to 371 s.
+`make ci` took 10.7 minutes (640 s) on a fresh clone of commit a208462,
+alone on the machine, against an aim of 20. Its thirteen sign-off runs go
+side by side with the flow through global placement. The commits after it
+change the bad-input checks, the open items' wording and the records, which
+CI does not run. An earlier run on commit 882dabe took 990 s beside a
+sign-off make.
 Commit 3841303 brought the bench's build from 25 minutes to about two, since
 the simulator had inlined the bench's cycle task at each of its calls.
