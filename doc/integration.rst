@@ -11,9 +11,10 @@ revision 1.3, whose partition draws less power on the same ports, in
 revision 1.2's top layout. Revision 1.2 added the BUSY flag of the register
 port by an ECO on the routed top of revision 1.1. The pins, the abstract of
 the partition, the top's layout and the register map are those of revision
-1.2, so the tables below, which cite runs r18 to r21, hold for revision 1.3.
-Only the partition's inside, its timing views, netlist and parasitics, and
-the top's merged GDS are new (section Sign-off status).
+1.2, so the pin positions, the supply grid and the bump pattern below hold
+for revision 1.3. Only the partition's inside, its timing views, netlist and
+parasitics, and the top's merged GDS are new (section Sign-off status). Each
+table of measured figures names the revision and run of its figures.
 
 Pins
 ----
@@ -209,48 +210,60 @@ in ``func`` mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 14 12
+   :widths: 34 11 14 14 14 13
 
    * - ``core_clk`` from the corner pin (ps)
      - Limit
-     - SS
-     - FF
-     - Run
+     - Revision 1.3, r22, SS
+     - Revision 1.3, r22, FF
+     - Revision 1.1, r18, SS
+     - Revision 1.1, r18, FF
    * - Insertion, latest sink
      - 595 at SS
+     - 573.13
+     -
      - 581.3
      - 361.4
-     - r18
    * - Earliest sink
+     -
+     -
      -
      - 517.6
      - 320.9
-     - r18
    * - Skew across the hierarchy
      - 100
+     - 54.11
+     - 38.86
      - 63.7
      - 40.5
-     - r18
    * - Partition clock pins
      - 330 at SS
+     -
+     -
      - 315.2 to 331.1
      - 205.3 to 217.7
-     - r18
    * - Mean of the top's registers, the reference of the port budgets
+     -
+     -
      -
      - 539.3
      - 338.7
-     - r18
    * - Mean of the partitions' registers
+     -
+     -
      -
      - 542.6
      - 337.7
-     - r18
    * - Mean of the SRAM clock pins
+     -
+     -
      -
      - 571.6
      - 353.9
-     - r18
+
+For revision 1.3 the record of run r22 gives the insertion at SS and the
+skew only. Revision 1.2 (run r21) has 581.3 ps of insertion and 63.65 ps of
+skew at SS.
 
 Resets
 ------
@@ -376,11 +389,11 @@ Obligations of the issuer
 -------------------------
 
 The issuer must not offer a write-back of a thread in cycles c to c+3 of that
-thread's window command, and must let all write-backs that belong to the old
-window arrive by cycle c-1. Issues of the thread in cycles c+1 to c+12 are
-dropped, and the issuer should hold them back until c+13. These rules and all
-other outcomes at the ports are in the Lannion-IRF interface specification,
-section Operation.
+thread's accepted window command, and must let all write-backs that belong to
+the old window arrive by cycle c-1. Issues of the thread in cycles c+1 to c+12
+are dropped, and the issuer should hold them back until c+13. These rules and
+all other outcomes at the ports are in the Lannion-IRF interface
+specification, section Operation.
 
 Power
 -----
@@ -433,42 +446,54 @@ given in percent of the 0.70 V supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 12 12 18
+   :widths: 32 8 15 15 15 15
 
    * - Static IR drop
      - Share
-     - VDD
-     - VSS
-     - Run
+     - VDD, revision 1.3, r22
+     - VSS, revision 1.3, r22
+     - VDD, revision 1.2, r21
+     - VSS, revision 1.2, r21
    * - ``irf_part``, from its M6 pins
      - 1.0%
+     - 0.264%
+     - 0.423%
      - 0.985%
      - 0.851%
-     - r18
    * - ``irf_top``, fed from the bump pattern
      - 2.0%
+     - 0.632%
+     - 0.556%
      - 0.803%
      - 0.801%
-     - r18
    * - Sum of the two levels
      - 3%
+     - 0.896%
+     - 0.979%
      - 1.788%
      - 1.652%
-     - r18
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 25 25
 
-   * - Power of the sign-off bench's workload, TT
-     - mW
-     - Run
+   * - Power of the sign-off bench's workload, TT (mW)
+     - Revision 1.3, r22
+     - Revision 1.2, r21
    * - ``irf_top`` with its seven partitions
-     - 135.4
-     - r18
+     - 63.868
+     - 135.407
    * - One ``irf_part``
-     - 17.97
-     - r18
+     - 7.747
+     - 17.969
+
+Every figure in this table and in the drop table above is an estimate, since
+sign-off's drop analysis runs at this power, which includes the SRAM macros'
+power from their Liberty view, whose only corner is typical at 0.7 V
+and 25 C (the Lannion-IRF specification, section Backing store). Of the
+partition's saving of 10.22 mW, 8.25 mW is the macros' own clock-pin energy
+in that view, in which the power of its two macros falls from 8.874 to
+0.627 mW.
 
 Routing layers
 --------------
@@ -556,7 +581,7 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - SLVT cells
      - RVT share
      - RVT at least
-   * - ``irf_part``
+   * - ``irf_part``, revisions 1.1 and 1.2
      - r18
      - 0
      - 78.7%
@@ -606,3 +631,8 @@ open items are on signoff/pending. Revision 1.2, signed off on run r21
      - +13.7
      - +8.04
      - r21
+
+Every slack of this section, in the text and in the table, is an estimate.
+The top's sign-off slack rests on the partition's abstract timing views, and
+the flat check includes the macros' paths, which rest on the macro's
+typical-only Liberty view.

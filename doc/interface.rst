@@ -321,10 +321,11 @@ trap outputs are 0. Each accepted window command, moving or not,
 stalls its thread in cycles c+1 to c+12. The thread's next issue can come in
 cycle c+13 and reads the window that is current after the command.
 
-The issuer must keep to two rules for each window command of a thread. All
-write-backs of that thread that belong to the old window arrive by cycle c-1,
-and no write-back of that thread arrives in cycles c to c+3. The command's own
-result cannot arrive before c+6 because its operands leave in c+5.
+The issuer must keep to two rules for each accepted window command of a
+thread. All write-backs of that thread that belong to the old window arrive by
+cycle c-1, and no write-back of that thread arrives in cycles c to c+3. The
+command's own result cannot arrive before c+6 because its operands leave in
+c+5.
 
 Register map
 ~~~~~~~~~~~~
@@ -510,6 +511,9 @@ cycle that starts at the second ``core_clk`` edge after the ``cfg_clk`` edge
 that samples ``cfg_req`` at 1, or at the third if the first synchronizer stage
 resolves late. A write takes effect at the end of the access cycle, and a read
 returns the contents at its start.
+
+``core_clk`` may stop outside the resets. A register-port transfer then waits
+and completes once ``core_clk`` runs again.
 
 Requests that meet
 ------------------

@@ -408,9 +408,9 @@ flops, and the second drives ``cfg_ack``. ``cfg_rdata`` is a ``cfg_clk``
 register that follows the core side's read-data register while ``cfg_ack`` is
 low and holds from the edge at which ``cfg_ack`` rises until ``cfg_ack``
 falls. By that edge the read-data register has been stable for at least one
-``cfg_clk`` cycle, so ``cfg_rdata`` is valid while ``cfg_ack`` is high. After
-a write it holds the data of the last read. ``req_q`` and the acknowledge
-synchronizer are cleared by the ``cfg_clk`` copy of the cfg reset.
+``cfg_clk`` cycle, so ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+``req_q`` and the acknowledge synchronizer are cleared by the ``cfg_clk`` copy
+of the cfg reset.
 
 On the ``core_clk`` side, ``req_q`` is synchronized by two flops
 (``irf_sync_clear``). The access executes in the cycle in which the
@@ -563,8 +563,7 @@ a+3 (a+4) until the first delivery after release. The trap request of a
 command is registered at the end of c+1. A command at a-2 to a therefore still
 raises it while its operands are lost. STATE is loaded from RESET in each
 reset cycle, and no window effect of these commands survives. Delivered
-operands follow the normal rules, including the bypass. The window contents
-after a core reset are not specified. A write-back at the pins from a-2 to b
+operands follow the normal rules, including the bypass. A write-back at the pins from a-2 to b
 may or may not reach its register, and one at b+1 never does, because the
 partitions' copy of the reset still clears its valid bit. A global keeps its
 value against a write-back that is not taken.
@@ -1172,13 +1171,12 @@ The globals and the backing-store rows outside the windows that a cut swap
 was moving keep their contents through a core reset. A cut swap leaves the
 rows that it writes unspecified: the locals and ins rows of window p for a
 save from window p, and the locals row of p and the ins row of p+1 (modulo 8)
-for a restore from p. The cut itself can be seen only when the command
-is at the pins in the cycle in which ``core_rst_n`` falls, the reset has its
-minimum length and the thread's next window command is at b+2 or b+3: a swap
-that ran on would then overlap the new one. The outs, ins and locals
-do not, because the reset returns ``bank_sel`` to 0. Their contents after a
-core reset are not specified, and neither are
-registers filled from backing-store rows that have not been written since
-power-up. If a thread has a write-back at the pins in cycles c to c+3 of its
-window command, the operands of that command and the contents of the thread's
-window are not specified.
+for a restore from p. A core reset cuts the swap of every save or restore at
+the pins from a-6 to a (a-5 to a+1 when the first stage resolves late). A
+command at a-7 or earlier completes its swap. The outs, ins and locals do not
+keep their contents through a core reset, because the reset returns
+``bank_sel`` to 0. The contents of registers filled from backing-store rows
+that have not been written since power-up are not specified either. If a
+thread has a write-back at the pins in cycles c to c+3 of its window command,
+the operands of that command and the contents of the thread's window are not
+specified.

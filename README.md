@@ -13,8 +13,12 @@ Revision 1.2 adds a read-only BUSY flag to the register port's STATE register,
 made as a functional ECO on the routed top of revision 1.1. Revision 1.3 is a
 new partition with the same abstract and ports that takes the workload's
 power from 17.97 to 7.75 mW a partition and from 135.4 to 63.9 mW at the top,
-in revision 1.2's top layout. Revision 1.3 is not signed off: its partition
-has an open slew item (section Status).
+in revision 1.2's top layout. These power figures are estimates, since they
+include the SRAM macros' power from the macro's typical-only Liberty view. Of
+the partition's 10.22 mW saving, 8.25 mW is the macros' own clock-pin energy
+in that view, in which the power of its two macros falls from 8.874 to 0.627
+mW. Revision 1.3 is not signed off: its partition has an open slew item
+(section Status).
 
 ![routed top, revision 1.3](runs/irf_top_eco.png)
 
@@ -65,9 +69,10 @@ Open items of revision 1.3, on signoff/pending:
 - `liberty_arcs`: the new partition's boundary arcs at SS are slower than
   revision 1.2's (clock to `rd_data` up to 10.0 ps, input setup up to
   47.3 ps), against the plan's bar of no slower; its insertion is 7.6 ps
-  earlier. With them the top's sign-off slack is unchanged (+15.5 ps setup,
-  +13.7 ps hold) and the flat check reads +15.46 ps setup, +13.29 ps hold
-  and 573.13 ps of insertion.
+  earlier. With them the top's sign-off slack is unchanged (+15.5 ps setup
+  and +13.7 ps hold, estimates on the partition's abstract), and the flat
+  check reads +15.46 ps setup and +13.29 ps hold (estimates, typical-only
+  SRAM view) and 573.13 ps of insertion.
 - `irf_top-lp:frozen`, a fault of the sign-off command's use here (a `tool:`
   row): the frozen check refuses a start equal to the final layout, and the
   top of revision 1.3 is revision 1.2's database unchanged. `make
@@ -102,20 +107,20 @@ another run or level.
 | operands per cycle | 3.0 | 3.0 | sign-off bench, workload run |
 | operand latency | 5 cycles at most | 5 | same |
 | swap reissue | 13 cycles at most | 13 | same |
-| setup slack, irf_part, SS, both modes | 0 | +112.4 ps | sign-off |
-| hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps | sign-off |
-| setup and hold slack, irf_top, every mode | 0 | +15.5 ps, +13.7 ps | sign-off |
+| setup slack, irf_part, SS, both modes | 0 | +112.4 ps (estimate, typical-only SRAM view) | sign-off |
+| hold slack, irf_part, FF, SRAM inputs included | 0 | +8.0 ps (estimate, typical-only SRAM view) | sign-off |
+| setup and hold slack, irf_top, every mode | 0 | +15.5 ps, +13.7 ps (estimates, partition's abstract) | sign-off |
 | setup slack of the BUSY path, SS | 0 | +350.5 ps | r20 |
-| flat setup at SS, hold at FF, both levels | 0 | +15.46 ps, +8.04 ps | checks/flat_timing |
+| flat setup at SS, hold at FF, both levels | 0 | +15.46 ps, +8.04 ps (estimates, typical-only SRAM view) | checks/flat_timing |
 | insertion from the corner pin, SS | 595 ps | 581.3 ps | checks/flat_timing |
 | skew across the hierarchy | 100 ps | 63.7 ps at SS, 40.4 ps at FF | checks/flat_timing |
 | clock slew, TT | 60 ps | 41.8 ps irf_top, 38.4 ps irf_part | sign-off clocks |
 | slew, SS, worst pin | 0.32 ns | 0.280 ns irf_top, 0.290 ns irf_part; no pin over in the flat view | sign-off electrical, checks/flat_timing |
-| IR drop, irf_part, from its M6 pins | 1.0% share of 3% | 0.985% VDD, 0.851% VSS | sign-off |
-| IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS | sign-off, checks/ir_split |
-| IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS | checks/ir_split |
-| power of the workload, TT, irf_part | 14.38 mW at most (revision 1.3) | 7.747 mW revision 1.3 (17.969 revision 1.2) | r22, sign-off |
-| power of the workload, TT, irf_top with partitions | 110.3 mW at most (revision 1.3) | 63.868 mW revision 1.3 (135.407 revision 1.2) | r22, sign-off |
+| IR drop, irf_part, from its M6 pins | 1.0% share of 3% | 0.985% VDD, 0.851% VSS (estimate, typical-only SRAM view) | sign-off |
+| IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS (estimate, typical-only SRAM view) | sign-off, checks/ir_split |
+| IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS (estimate, typical-only SRAM view) | checks/ir_split |
+| power of the workload, TT, irf_part | 14.38 mW at most (revision 1.3) | 7.747 mW revision 1.3 (17.969 revision 1.2), both estimates (typical-only SRAM view) | r22, sign-off |
+| power of the workload, TT, irf_top with partitions | 110.3 mW at most (revision 1.3) | 63.868 mW revision 1.3 (135.407 revision 1.2), both estimates (typical-only SRAM view) | r22, sign-off |
 | DRC, LVS, both levels | clean | DRC 0 judged markers in the windows drawn (173 of 861 at the top, 36 of 80 in the partition; rules that stock blocks break too are not judged), LVS traced with no error | sign-off |
 | ECO: cells added, removed, moved | goals 120, 1, 0 | 95, 1, 0 | sign-off frozen |
 | total placed cells | about 196,000 | 194,453 (7 x 25,759 + 14,140) | sign-off placement |
@@ -124,6 +129,12 @@ another run or level.
 | partition utilization | 54% | 53.4% | sign-off placement |
 | channels between partitions | 12 um at most | 8.2 um | r16, same floorplan |
 | die | 401.328 x 200.880 um, 80,619 um2 | 401.328 x 200.880 um, 80,619 um2 | sign-off placement |
+
+The SRAM macro's only Liberty view is typical at 0.7 V and 25 C, and its
+timing is derated by 10% (Lannion-IRF specification, section Backing store).
+Figures marked as estimates from the typical-only SRAM view include the
+macros' paths or power, or a drop computed from that power. The top's sign-off slack is an estimate because the
+top is timed on the partition's abstract timing views.
 
 ## Use
 
