@@ -20,8 +20,8 @@ reader's checks that found no fault (the patched partition run beside the
 released one for 198,000 cycles with every output, window register and
 macro row compared, scan shift through the new gates, macro placement, the
 workload's activity of partition 0 against the other six) are in the run
-record of revision 1.3. Row R29 is a fault in the specification's statement
-of the swaps that a core reset cuts, and belongs with the reset rules of R3.
+record of revision 1.3. Row R29, which stands after R3 since it belongs with the reset rules, is a
+fault in the specification's statement of the swaps that a core reset cuts.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,30 @@ of the swaps that a core reset cuts, and belongs with the reset rules of R3.
        alone and both together at minimum length.
        The same run passes on both levels' synthesized and final netlists
        in sign-off's gatesim (partition run r09, top run r11).
+   * - R29
+     - The plan had the minimum core reset length cover the swap sequence,
+       and the specification has a core reset cut the swap instead (reset
+       rules as in R3). It said that the cut could be seen only for a
+       command at a, with a reset of minimum length and the thread's next
+       window command at b+2 or b+3. A thread has TRAPEN 0, STATE with
+       CANSAVE 3, CANRESTORE 3, OTHERWIN 0 and CLEANWIN 7, a known value in
+       every register of its eight windows, and RESET with CWP p+1.
+       Write-backs in cycles a-14 to a-7 write new values into the locals
+       and ins of its current window p. A save of the thread is at the east
+       pins in a-1, and ``core_rst_n`` falls in a and stays low for 5,001 ps,
+       or for 12 to 40 cycles. After the reset a restore moves the thread
+       back into window p, whose %l2 reads 0c060012845c3ba9, the value that
+       the row held before the save, not the 41060012f7106044 that the save
+       was to spill. Saves and restores at a-6 to a-1 do the same with either
+       reset length and with no further window command. Commands at a-7 or
+       earlier leave the rows that a completed swap leaves.
+     - minor
+     - The specification (section What is not specified) says that a core
+       reset cuts the swap of every save or restore at the pins from a-6 to
+       a (a-5 to a+1 when the first stage resolves late), and that a command
+       at a-7 or earlier completes its swap. The design does so already.
+     - Not covered. Bench run cutswap cuts only the swap of a save at a,
+       and its model takes the rows of every swap from a-8 on as unknown.
    * - R4
      - A core reset during a register-port transfer broke the four-phase
        handshake. It cleared the acknowledge while the request was high, and
@@ -386,27 +410,3 @@ of the swaps that a core reset cuts, and belongs with the reset rules of R3.
      - Each candidate tap is tried and measured, and the best is kept.
      - The tree stage's report of the macro clock pins against the flops'
        mean.
-   * - R29
-     - The plan had the minimum core reset length cover the swap sequence,
-       and the specification has a core reset cut the swap instead (reset
-       rules as in R3). It said that the cut could be seen only for a
-       command at a, with a reset of minimum length and the thread's next
-       window command at b+2 or b+3. A thread has TRAPEN 0, STATE with
-       CANSAVE 3, CANRESTORE 3, OTHERWIN 0 and CLEANWIN 7, a known value in
-       every register of its eight windows, and RESET with CWP p+1.
-       Write-backs in cycles a-14 to a-7 write new values into the locals
-       and ins of its current window p. A save of the thread is at the east
-       pins in a-1, and ``core_rst_n`` falls in a and stays low for 5,001 ps,
-       or for 12 to 40 cycles. After the reset a restore moves the thread
-       back into window p, whose %l2 reads 0c060012845c3ba9, the value that
-       the row held before the save, not the 41060012f7106044 that the save
-       was to spill. Saves and restores at a-6 to a-1 do the same with either
-       reset length and with no further window command. Commands at a-7 or
-       earlier leave the rows that a completed swap leaves.
-     - minor
-     - The specification (section What is not specified) says that a core
-       reset cuts the swap of every save or restore at the pins from a-6 to
-       a (a-5 to a+1 when the first stage resolves late), and that a command
-       at a-7 or earlier completes its swap. The design does so already.
-     - Not covered. Bench run cutswap cuts only the swap of a save at a,
-       and its model takes the rows of every swap from a-8 on as unknown.
