@@ -2,7 +2,7 @@
 # partition's final database, and revision 1.2's top with its GDS merged again
 HANDOFF_OUT := $(ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
-HANDOFF_PART_RESULTS = $(LP_RESULTS)
+HANDOFF_PART_RESULTS = $(LP_ECO_RESULTS)
 HANDOFF_PART_VIEWS = $(LP_ABSTRACT)
 HANDOFF_TOP_RESULTS = $(IRF_TOP_LP_RESULTS)
 HANDOFF_SCRIPT := $(ROOT)/flow/handoff/handoff.sh

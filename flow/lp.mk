@@ -15,7 +15,7 @@ LP_PART_MAKE = $(MAKE) --no-print-directory PART_WORK=$(LP_WORK) PART_RESULTS=$(
   'PART_BASE=$(PART_BASE) $(LP_SCRIPTS)' \
   'PART_OVERRIDES=FLOW_VARIANT=lp IRF_PART_RTL="$(LP_RTL)" PRE_CTS_TCL=$(ROOT)/flow/irf_part/lp_pre_cts.tcl POST_CTS_TCL=$(ROOT)/flow/irf_part/lp_post_cts.tcl'
 
-.PHONY: lp-sources irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-abstract
+.PHONY: lp-sources irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-eco irf_part_lp-abstract
 
 lp-sources:
 	$(STAGE) $(LP_STAMPS)/sources $(LP_SOURCES)/sources.log \
@@ -23,8 +23,39 @@ lp-sources:
 	  -o $(LP_SOURCES)/rtl \
 	  -- sh -c 'rm -rf $(LP_SOURCES)/rtl && mkdir -p $(LP_SOURCES) && cp -r $(ROOT)/rtl $(LP_SOURCES)/ && patch -p1 -d $(LP_SOURCES) --no-backup-if-mismatch < $(LP_PATCH)'
 
-irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final irf_part_lp-abstract: irf_part_lp-%: lp-sources
+irf_part_lp-place irf_part_lp-cts irf_part_lp-grt irf_part_lp-final: irf_part_lp-%: lp-sources
 	$(LP_PART_MAKE) irf_part-$*
+
+# ECO on the routed partition, as a flow variant of its own: nets whose loads come near
+# the slew limit are split with a buffer, the touched nets are routed again, then the
+# final report, GDS and the views. Every later step reads the variant's results.
+LP_ECO_RESULTS := $(LP_WORK)/results/asap7/irf_part/lp_eco
+LP_ECO_STAMPS := $(LP_WORK)/stamps
+LP_ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) \
+  WORK_HOME=$(LP_WORK) 'DONT_USE_CELLS=$(DONT_USE)' FLOW_VARIANT=lp_eco IRF_PART_RTL="$(LP_RTL)"
+LP_ECO_SCRIPTS := $(ROOT)/flow/irf_part/lp_eco.tcl $(ROOT)/flow/irf_top/eco_procs.tcl
+
+irf_part_lp-eco: irf_part_lp-final
+	$(STAGE) $(LP_ECO_STAMPS)/eco $(LP_WORK)/eco.log \
+	  -i $(PART_BASE) $(LP_SCRIPTS) $(LP_ECO_STAMPS)/final $(LP_ECO_SCRIPTS) \
+	  -o $(LP_ECO_RESULTS)/6_1_fill.odb $(LP_ECO_RESULTS)/6_1_fill.sdc $(LP_ECO_RESULTS)/6_final.sdc \
+	  -- $(LP_ECO_ORFS) NUM_CORES=$(ROUTE_CORES) IRF_ECO_SLEW_MARGIN=10 \
+	     RUN_SCRIPT=$(ROOT)/flow/irf_part/lp_eco.tcl RUN_LOG_NAME_STEM=7_1_eco run
+	$(STAGE) $(LP_ECO_STAMPS)/eco_final $(LP_WORK)/eco_final.log \
+	  -i $(LP_ECO_STAMPS)/eco \
+	  -o $(addprefix $(LP_ECO_RESULTS)/6_final.,odb def v spef gds) \
+	  -- $(LP_ECO_ORFS) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+	$(STAGE) $(LP_ECO_STAMPS)/eco_report $(LP_WORK)/eco_report.log \
+	  -i $(LP_ECO_STAMPS)/eco_final $(COMMON_SCRIPTS)/report_stage.tcl \
+	  -o $(LP_WORK)/eco_report.txt $(LP_WORK)/eco.png \
+	  -- env QT_QPA_PLATFORM=offscreen $(LP_ECO_ORFS) NUM_CORES=$(NUM_CORES) IRF_STAGE=6_final IRF_SPEF=$(LP_ECO_RESULTS)/6_final.spef IRF_REPORT=$(LP_WORK)/eco_report.txt IRF_IMAGE=$(LP_WORK)/eco.png RUN_SCRIPT=$(COMMON_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=7_9_report run
+	cat $(LP_WORK)/eco_report.txt
+
+irf_part_lp-abstract: irf_part_lp-eco
+	$(STAGE) $(LP_ECO_STAMPS)/eco_abstract $(LP_WORK)/eco_abstract.log \
+	  -i $(PART_BASE) $(LP_ECO_STAMPS)/eco_final $(addprefix $(COMMON_SCRIPTS)/,abstract.sh abstract.tcl liberty_limit.tcl) \
+	  -o $(addprefix $(LP_ABSTRACT)/irf_part_,$(addsuffix .lib,$(PART_CORNERS))) $(LP_ABSTRACT)/irf_part.lef \
+	  -- $(COMMON_SCRIPTS)/abstract.sh $(LP_ECO_RESULTS) $(LP_ABSTRACT) $(PART_CORNERS) -- $(LP_ECO_ORFS) NUM_CORES=$(NUM_CORES)
 
 # The top of revision 1.3 is revision 1.2's database. Only its GDS is merged again, with the
 # new partition's layout in place of the released one.
@@ -34,9 +65,9 @@ irf_top_lp-gds: irf_top-busy irf_part_lp-abstract
 	mkdir -p $(IRF_TOP_LP_RESULTS) $(IRF_TOP_WORK)/logs/asap7/irf_top/lp
 	cp $(addprefix $(IRF_BUSY_RESULTS)/6_final.,odb def spef sdc v) $(IRF_TOP_LP_RESULTS)/
 	$(IRF_TOP_STAGE) $(IRF_TOP_STAMPS)/lp_gds $(IRF_TOP_WORK)/lp_gds.log \
-	  -i $(IRF_TOP_STAMPS)/busy_final $(LP_RESULTS)/6_final.gds \
+	  -i $(IRF_TOP_STAMPS)/busy_final $(LP_ECO_RESULTS)/6_final.gds \
 	  -o $(IRF_TOP_LP_RESULTS)/6_final.gds \
-	  -- $(IRF_TOP_ORFS) FLOW_VARIANT=lp ADDITIONAL_GDS=$(LP_RESULTS)/6_final.gds do-gds
+	  -- $(IRF_TOP_ORFS) FLOW_VARIANT=lp ADDITIONAL_GDS=$(LP_ECO_RESULTS)/6_final.gds do-gds
 
 # the abstract of revision 1.3 must be revision 1.2's, since the top's layout rests on it
 .PHONY: check-lp-abstract
@@ -73,11 +104,11 @@ checks-lp: check-lp-abstract check-lp-top check-lp-arcs check-vt-lp check-scan-l
 
 check-vt-lp:
 	@mkdir -p $(CHECKS_OUT)
-	VT_DB=$(LP_RESULTS)/6_final.odb VT_LEVEL=irf_part VT_REPORT=$(CHECKS_OUT)/vt_irf_part_lp.txt \
+	VT_DB=$(LP_ECO_RESULTS)/6_final.odb VT_LEVEL=irf_part VT_REPORT=$(CHECKS_OUT)/vt_irf_part_lp.txt \
 	  openroad -exit -no_init checks/vt_report.tcl
 
 check-scan-lp:
-	checks/scan_shift irf_part $(LP_RESULTS)/6_final.odb $(CHECKS_OUT)/scan_irf_part_lp
+	checks/scan_shift irf_part $(LP_ECO_RESULTS)/6_final.odb $(CHECKS_OUT)/scan_irf_part_lp
 
 check-xprop-lp: lp-top-sources
 	XPROP_RTL=$(LP_TOP_SOURCES) checks/xprop $(CHECKS_OUT)/xprop_lp
@@ -87,7 +118,7 @@ check-ir-split-lp:
 
 check-flat-lp:
 	FLAT_TOP_NETLIST=$(CHECKS_BUSY)/6_final.v FLAT_TOP_SPEF=$(CHECKS_BUSY)/6_final.spef \
-	  FLAT_PART_NETLIST=$(LP_RESULTS)/6_final.v FLAT_PART_SPEF=$(LP_RESULTS)/6_final.spef \
+	  FLAT_PART_NETLIST=$(LP_ECO_RESULTS)/6_final.v FLAT_PART_SPEF=$(LP_ECO_RESULTS)/6_final.spef \
 	  FLAT_SUMMARY=$(CHECKS_OUT)/flat_timing_lp.txt checks/flat_timing $(CHECKS_OUT)/flat_timing_lp
 
 # the top's timing rests on the partition's boundary arcs and insertion at SS, which may not

@@ -4,8 +4,8 @@ design = "eco/part_lp.json"
 
 [files]
 synth = "build/irf_part_lp/results/asap7/irf_part/lp/1_2_yosys.v"
-odb = "build/irf_part_lp/results/asap7/irf_part/lp/6_final.odb"
-gds = "build/irf_part_lp/results/asap7/irf_part/lp/6_final.gds"
+odb = "build/irf_part_lp/results/asap7/irf_part/lp_eco/6_final.odb"
+gds = "build/irf_part_lp/results/asap7/irf_part/lp_eco/6_final.gds"
 
 [[mode]]
 name = "func"

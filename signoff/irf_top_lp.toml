@@ -19,7 +19,7 @@ sdc = ["constraints/irf_top.sdc"]
 [[macro]]
 name = "irf_part"
 lef = "build/irf_part_lp/abstract/irf_part.lef"
-gds = "build/irf_part_lp/results/asap7/irf_part/lp/6_final.gds"
+gds = "build/irf_part_lp/results/asap7/irf_part/lp_eco/6_final.gds"
 lib = { slow = "build/irf_part_lp/abstract/irf_part_slow.lib", fast = "build/irf_part_lp/abstract/irf_part_fast.lib", typical = "build/irf_part_lp/abstract/irf_part_typical.lib" }
 report = "build/signoff/irf_part-lp/report.json"
 
