@@ -173,7 +173,7 @@ fault in the specification's statement of the swaps that a core reset cuts.
      - Counts become placed estimates with measured growth before THREADS is
        chosen. A choice other than 8 needs its own floorplan and pin plan
        first.
-     - Run r01 (runs/r01-first-synthesis.rst): the partition measured 26,717
+     - Run r01 (run record r01): the partition measured 26,717
        cells after its clock tree and hold repair, and 7 threads give an
        estimated 196,100 placed cells against 223,500 for 8. THREADS is 7,
        with its own floorplan and pin plan in the specification (section
@@ -191,7 +191,7 @@ fault in the specification's statement of the swaps that a core reset cuts.
        output is synchronized, so address, write flag and data have a full
        ``cfg_clk`` period to settle.
      - Bench run cfgport with skewed arrivals, which fails on a copy of the
-       RTL without the request flop (runs/r07-register-port-capture.rst). The
+       RTL without the request flop (run record r07). The
        timing side is the ``set_max_delay`` on the capture path.
    * - R11
      - The top's clock plan aimed every tap at one growth figure of 29 ps
@@ -267,7 +267,7 @@ fault in the specification's statement of the swaps that a core reset cuts.
      - serious
      - A save traps as clean window when CANRESTORE >= CLEANWIN, compared
        unsigned. A save with the trap disabled leaves CLEANWIN as it is.
-       Changed after RTL freeze (runs/r13-clean-window-trap.rst).
+       Changed after RTL freeze (run record r13).
      - Bench run cleanwin, which fails on the frozen RTL and passes on the
        changed one, in sign-off's bench and gatesim at both levels.
    * - R17

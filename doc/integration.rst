@@ -608,12 +608,12 @@ signoff`` from a checkout whose build folder began empty) rebuilt revision
 ``irf_top-eco``, and ended with SIGNOFF FAIL for ``irf_part-lp`` on 12 pins
 over the slew limit on one net of the partition, and for ``irf_top-lp`` on
 the partition's report and on a frozen check that cannot run on a database
-equal to its start (runs/r22-partition-power.rst). The new partition's
+equal to its start (run record r22). The new partition's
 boundary arcs at SS are slower than revision 1.2's, by up to 10.0 ps on the
 clock to ``rd_data``; with them the top's sign-off slack and its flat setup
 are unchanged, the flat hold is +13.29 ps and the insertion 573.13 ps. The
 open items are on signoff/pending. Revision 1.2, signed off on run r21
-(release 1.2, runs/r21-release-1.2.rst), is the last signed-off revision.
+(release 1.2, run record r21), is the last signed-off revision.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ The register port could have captured address and data before they arrived:
 on one ``cfg_clk`` edge and may each arrive up to 4.5 ns later, while a request
 synchronized straight from the pin is acted on 2.5 to 3.75 ns after it
 arrives. The design registers ``cfg_req`` in a ``cfg_clk`` flop first, so the
-other pins have a full ``cfg_clk`` period to settle (doc/design_review.rst,
+other pins have a full ``cfg_clk`` period to settle (Lannion-IRF design review,
 R10).
 
 The bench run cfgport drives the request and the data with separate delays

@@ -8,7 +8,7 @@ clean-window trap requests. The top `irf_top` holds the issue path, the
 thread-select crossbar, the bypass, the window-state unit and a register port
 on its own clock. Each thread has a hardened partition `irf_part` with its
 active window in flops and an eight-window backing store in two 64x64 SRAMs.
-The first synthesis set the thread count to 7 (runs/r01-first-synthesis.rst).
+The first synthesis set the thread count to 7 (run record r01).
 Revision 1.2 adds a read-only BUSY flag to the register port's STATE register,
 made as a functional ECO on the routed top of revision 1.1. Revision 1.3 is a
 new partition with the same abstract and ports that takes the workload's
@@ -28,14 +28,15 @@ two rows, the spine between them with the crossbar, the north strip along the
 top edge with the bypass and the write-back history, and the window-state
 unit and register port in the south-west slot. The BUSY ECO's 95 cells stand
 at the east end of the spine, along it and in the south-west slot
-(runs/r20-busy-eco.rst). The routed partition of revision 1.3 is in
+(run record r20). The routed partition of revision 1.3 is in
 runs/irf_part_lp.png (run r22), the released one in runs/irf_part_final.png
 (run r09, whose layout r18 to r22 repeat).
 
-The specification is doc/spec.rst, the ports and registers are in
-doc/interface.rst, the integration notes with the pin order agreed with the
-execute unit and the hand-off files are in doc/integration.rst, and the
-design review table is doc/design_review.rst.
+The documents are in doc/: the Lannion-IRF specification, the Lannion-IRF
+interface specification with the ports and registers, the Lannion-IRF
+integration notes with the pin order agreed with the execute unit and the
+hand-off files, and the Lannion-IRF design review. The run records are in
+runs/.
 
 ## Status
 
@@ -43,7 +44,7 @@ Revision 1.2 is signed off (release 1.2, run r21). Revision 1.3 is built and
 judged, and is not signed off. Run r22 is `make -j 3 signoff
 SIGNOFF_FLAGS=--record` on a checkout whose build folder began empty, cloned
 at commit c77142d and fast-forwarded to commits 5b347b0 and 882dabe before
-any stage that they changed had run (runs/r22-partition-power.rst). It
+any stage that they changed had run (run record r22). It
 rebuilt revision 1.2 as released (netlists, DEFs and views equal r21's byte
 for byte), built revision 1.3's partition and merged the top's GDS with it,
 ran the sign-off command on the five configurations and the project checks
@@ -86,14 +87,14 @@ Known weakness of the bench, which is locked from revision 1.3 on: the model
 accepts the trap request of a window command issued at a-1 or a of a core
 reset as optional, while the specification says that it is always raised.
 The test it needs is a trapping save at a-1 and one at a, with the model
-requiring the request at c+2 (doc/design_review.rst, row R24). The gaps of
-the BUSY case stay as listed in rows R18 and R19 and in runs/r20-busy-eco.rst
+requiring the request at c+2 (Lannion-IRF design review, row R24). The gaps of
+the BUSY case stay as listed in rows R18 and R19 and in run record r20
 (no late synchronizer resolution, no command at b+2, no read in a+2, no read
 held back by both resets with a command counting).
 
 RTL freeze: the RTL was frozen at commit 0326035. One change followed, the
 clean-window trap rule of the window-state unit (commit 9e11f84,
-runs/r13-clean-window-trap.rst), from a failing bench run. Revision 1.2's
+run record r13), from a failing bench run. Revision 1.2's
 change is the patch eco/busy_flag.patch, which make applies to a copy of the
 RTL, model and bench, so the frozen files build revision 1.1 as released.
 Revision 1.3's change is the patch eco/part_power.patch to the partition's
@@ -155,7 +156,7 @@ SIGNOFF PASS at both levels signs the design off.
 | `make irf_part_lp-abstract` | revision 1.3's partition to GDS and its views, with the partition's rules in build/irf_part_lp |
 | `make irf_top_lp-gds` | revision 1.3's top: revision 1.2's database with its GDS merged again with the new partition |
 | `make -j 3 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO and the BUSY ECO, and revision 1.3's partition, while the released partition's sign-off runs), the sign-off runs of revision 1.2's two tops beside revision 1.3's partition, then revision 1.3's top, `make checks checks-lp`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
-| `make handoff` | the views for chip integration from revision 1.3 (the new partition's final database and revision 1.2's top merged with it) into build/handoff, listed in its MANIFEST (doc/integration.rst, section Hand-off views) |
+| `make handoff` | the views for chip integration from revision 1.3 (the new partition's final database and revision 1.2's top merged with it) into build/handoff, listed in its MANIFEST (Lannion-IRF integration notes, section Hand-off views) |
 | `make checks` | the project's own checks: Vt report per level, scan shift through every chain, four-state reset simulation, IR-drop split and flat timing with slew, skew and insertion across the hierarchy, for revision 1.1 and again for revision 1.2 (`make checks-eco`) |
 | `make checks-lp` | the same on revision 1.3, with its partition's LEF against revision 1.2's and its boundary arcs and insertion at SS against revision 1.2's (checks/liberty_arcs) |
 | `make checks-bad` | each own check, the hand-off's input and GDS checks, and the ECO's BUSY case on the released RTL, once on a bad input, where it must fail |
