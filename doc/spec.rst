@@ -1151,6 +1151,25 @@ takes revision 1.2's top with the new partition's netlist and parasitics.
 Revision 1.2's figures are the bar: the flat insertion at SS had 13.7 ps to its
 595 ps limit and the skew 63.7 of 100 ps.
 
+Routed ECO
+~~~~~~~~~~
+
+The flow repairs slew on estimated wires with a 15% margin, and the
+extracted wires of revision 1.3 still put three read-mux inputs at SS and
+nine at FF over the 0.32 ns limit, all loads of one net: bit 2 of read port
+b's isolated index, an INVx13 driving 56 gates. Resizing has no larger
+inverter to offer, so the routed partition gets a scripted ECO
+(``make irf_part_lp-eco``). On the final extraction at SS and FF it finds
+every net with a load within 10% of the limit (above 288 ps). Such a net
+keeps the loads within half the distance of its farthest load, and a new
+buffer of the driver's Vt (BUFx12f, or BUFx4f for four loads or fewer)
+halfway between the driver and the centre of the other loads takes those
+over, so a lone far load gets a repeater in the middle of its wire. Only the new cells move, the touched nets
+are routed again, and antennas and the router's markers are checked before
+the final report, GDS and timing views are written again. The index bit
+reaches its far gates one buffer later, well inside the partition's setup
+slack, and no boundary arc or port changes.
+
 Verification
 ~~~~~~~~~~~~
 

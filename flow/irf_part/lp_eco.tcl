@@ -27,9 +27,11 @@ proc load_slews {net} {
 }
 
 # Loads within the margin of the slew limit at either corner are found on the extracted
-# wires. Each such net keeps the loads nearest its driver, and a new buffer at the centre
-# of the others takes them over. Resizing cannot help: the worst driver is already an
-# INVx13, on the read index that reaches 56 gates of the read mux.
+# wires. Each such net keeps the loads within half the distance of its farthest load, and
+# a new buffer halfway between the driver and the centre of the others takes them over,
+# so a lone far load gets a repeater in the middle of its wire. Resizing cannot help: the
+# worst driver is already an INVx13, on the read index that reaches 56 gates of the read
+# mux.
 set slew_limit [expr {320.0 * (1.0 - $::env(IRF_ECO_SLEW_MARGIN) / 100.0)}]
 remove_fillers
 set before [eco_snapshot]
@@ -51,8 +53,8 @@ foreach net [$block getNets] {
   set worst [tcl::mathfunc::max {*}[lmap entry $slews {lindex $entry 1}]]
   if {$worst <= $slew_limit} continue
 
-  # a port's net or a single load cannot be split without moving the boundary or a wire
-  if {[llength [$net getBTerms]] || [llength $slews] < 2} {
+  # a port's net keeps its loads, so that the boundary stays as it is
+  if {[llength [$net getBTerms]]} {
     lappend left [$net getName]
     utl::warn FLW 971 [format "eco: %s at %.1f ps not split" [$net getName] $worst]
     continue
@@ -63,13 +65,26 @@ foreach net [$block getNets] {
     lassign [eco_centre_of [[lindex $entry 0] getInst]] x y
     lappend by_distance [list [lindex $entry 0] [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
   }
-  set by_distance [lsort -integer -decreasing -index 1 $by_distance]
-  set moved [lmap entry [lrange $by_distance 0 [expr {[llength $by_distance] / 2 - 1}]] {lindex $entry 0}]
+  set reach [tcl::mathfunc::max {*}[lmap entry $by_distance {lindex $entry 1}]]
+  set moved {}
+  foreach entry $by_distance {
+    if {2 * [lindex $entry 1] > $reach} {
+      lappend moved [lindex $entry 0]
+    }
+  }
 
+  if {![llength $moved]} {
+    lappend left [$net getName]
+    utl::warn FLW 971 [format "eco: %s at %.1f ps not split" [$net getName] $worst]
+    continue
+  }
+
+  # a few loads need only a repeater's drive
   set flavor R
   regexp {_ASAP7_75t_([RL])$} [[[$driver getInst] getMaster] getName] -> flavor
+  set size [expr {[llength $moved] > 4 ? "BUFx12f" : "BUFx4f"}]
   set name eco_slew_[incr split]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor] $name]
   set far [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $far
@@ -78,10 +93,10 @@ foreach net [$block getNets] {
     $iterm connect $far
   }
   lassign [eco_centre [lmap iterm $moved {$iterm getInst}]] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 972 [format "eco: %s on %s, %d of %d loads, worst load slew %.1f ps" $name [$net getName] \
-    [llength $moved] [llength $slews] $worst]
+  utl::info FLW 972 [format "eco: %s (%s) on %s, %d of %d loads, worst load slew %.1f ps" $name $size \
+    [$net getName] [llength $moved] [llength $slews] $worst]
 }
 utl::info FLW 973 "eco: $split nets split at [format %.0f $slew_limit] ps"
 if {[llength $left]} {
