@@ -1142,8 +1142,9 @@ comes out the same, and ``make check-lp-abstract`` compares the two LEF files
 byte for byte. The frozen table of ``irf_part-lp`` checks ports, pin shapes,
 pin order and outline against the released partition. Every standard cell is
 placed anew, so placement is not kept. The top of revision 1.3 is revision
-1.2's database, whose frozen table keeps every item. Its GDS is merged again
-with the new partition's layout.
+1.2's database, which ``make check-lp-top`` compares byte for byte, and its
+frozen table starts from revision 1.1's top, as revision 1.2's does. Its GDS
+is merged again with the new partition's layout.
 
 The top's timing rests on the partition's boundary arcs and clock insertion.
 They come from the new timing views, and flat timing (``make check-flat-lp``)

@@ -68,12 +68,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement; the ECO's two new flops are stitched into the chains of their clocks"
 
-# The top of revision 1.3 is revision 1.2's database itself, which sign-off's frozen check
-# refuses as its own start (signoff/pending), so make check-lp-top compares the files too.
+# The top of revision 1.3 is revision 1.2's database (make check-lp-top compares the files),
+# so its frozen start is that of revision 1.2's ECO: revision 1.1's top.
 [frozen]
-start = "build/irf_top/results/asap7/irf_top/busy/6_final.odb"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "Revision 1.3 changes only the partition, whose abstract is that of revision 1.2, so the top is revision 1.2's database with every item kept."
+start = "build/irf_top/results/asap7/irf_top/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cfg_port/_085__4", "u_cfg_port/read_hold[15]$_DFF_P_", "u_cfg_port/read_data[15]$_DFF_P_"]
+reason = "Revision 1.3 changes only the partition, whose abstract is that of revision 1.2, so its top is revision 1.2's: the BUSY ECO on revision 1.1's top. The tie cell u_cfg_port/_085__4 drove cfg_rdata[3], which BUSY now drives, and is removed. The two new registers are new sinks of the read-hold and read-data clock gates' leaf nets."
 
 [[goal]]
 figure = "power_mw"
