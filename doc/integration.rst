@@ -205,65 +205,66 @@ given in the Lannion-IRF specification, section Crossing.
 
 Skew and insertion across the hierarchy are measured on the flat view of
 both levels' final netlists and parasitics, as the late derated rising
-arrival of ``core_clk`` at each of the 25,189 register and SRAM clock pins,
-in ``func`` mode.
+arrival of ``core_clk`` at each of the 25,190 register and SRAM clock pins,
+in ``func`` mode. The figures are those of run r23, whose revision 1.2
+equals run r21's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 11 14 14 14 13
+   :widths: 32 12 14 14 14 14
 
    * - ``core_clk`` from the corner pin (ps)
      - Limit
-     - Revision 1.3, r22, SS
-     - Revision 1.3, r22, FF
-     - Revision 1.1, r18, SS
-     - Revision 1.1, r18, FF
+     - Revision 1.3, SS
+     - Revision 1.3, FF
+     - Revision 1.2, SS
+     - Revision 1.2, FF
    * - Insertion, latest sink
      - 595 at SS
-     - 573.13
-     -
-     - 581.3
-     - 361.4
+     - 573.95
+     - 359.25
+     - 581.30
+     - 361.38
    * - Earliest sink
      -
-     -
-     -
-     - 517.6
-     - 320.9
+     - 519.01
+     - 319.98
+     - 517.65
+     - 321.01
    * - Skew across the hierarchy
      - 100
-     - 54.11
-     - 38.86
-     - 63.7
-     - 40.5
+     - 54.94
+     - 39.27
+     - 63.65
+     - 40.36
    * - Partition clock pins
      - 330 at SS
-     -
-     -
-     - 315.2 to 331.1
-     - 205.3 to 217.7
+     - 315.23 to 331.67
+     - 205.25 to 218.07
+     - 315.25 to 331.09
+     - 205.40 to 217.70
    * - Mean of the top's registers, the reference of the port budgets
      -
-     -
-     -
-     - 539.3
-     - 338.7
+     - 539.32
+     - 338.67
+     - 539.32
+     - 338.67
    * - Mean of the partitions' registers
      -
-     -
-     -
-     - 542.6
-     - 337.7
+     - 547.71
+     - 340.36
+     - 542.65
+     - 337.73
    * - Mean of the SRAM clock pins
      -
-     -
-     -
-     - 571.6
-     - 353.9
+     - 531.94
+     - 328.58
+     - 571.62
+     - 353.92
 
-For revision 1.3 the record of run r22 gives the insertion at SS and the
-skew only. Revision 1.2 (run r21) has 581.3 ps of insertion and 63.65 ps of
-skew at SS.
+In revision 1.3 the macros' clock gates stand in the partition's tree, so
+the SRAM clock pins come earlier than the flops' mean, where revision 1.2
+clocked them last.
 
 Resets
 ------
@@ -362,7 +363,8 @@ to the partition's is not in the figures.
 These are the chains of revision 1.2, whose ECO adds the read-hold bit of
 BUSY to chain 28 and its ``cfg_clk`` read-data bit to chain 30. In revision
 1.1 chain 28 had 677 flops and inverted, and chain 30 had 20 flops and did
-not invert.
+not invert. Revision 1.3's partition has the same four chains (851 flops
+inverting, three of 850 not inverting, run r23).
 
 Register port
 -------------
@@ -450,8 +452,8 @@ given in percent of the 0.70 V supply.
 
    * - Static IR drop
      - Share
-     - VDD, revision 1.3, r22
-     - VSS, revision 1.3, r22
+     - VDD, revision 1.3, r23
+     - VSS, revision 1.3, r23
      - VDD, revision 1.2, r21
      - VSS, revision 1.2, r21
    * - ``irf_part``, from its M6 pins
@@ -468,7 +470,7 @@ given in percent of the 0.70 V supply.
      - 0.801%
    * - Sum of the two levels
      - 3%
-     - 0.896%
+     - 0.897%
      - 0.979%
      - 1.788%
      - 1.652%
@@ -478,10 +480,10 @@ given in percent of the 0.70 V supply.
    :widths: 50 25 25
 
    * - Power of the sign-off bench's workload, TT (mW)
-     - Revision 1.3, r22
+     - Revision 1.3, r23
      - Revision 1.2, r21
    * - ``irf_top`` with its seven partitions
-     - 63.868
+     - 63.870
      - 135.407
    * - One ``irf_part``
      - 7.747
@@ -592,7 +594,7 @@ refers to the register clock pin nearest the mean arrival at that corner.
      - 72.8%
      - 30%
    * - ``irf_part``, revision 1.3
-     - r22
+     - r23
      - 0
      - 78.5%
      - 30%
@@ -602,35 +604,38 @@ Sign-off status
 
 The hand-off is revision 1.3, the new partition in revision 1.2's top. The
 pins, the partition's abstract, the top's layout and the register map are
-those of revision 1.2. Revision 1.3 is not signed off. Run r22 (``make
-signoff`` from a checkout whose build folder began empty) rebuilt revision
-1.2 as released, with SIGNOFF PASS for ``irf_part``, ``irf_top`` and
-``irf_top-eco``, and ended with SIGNOFF FAIL for ``irf_part-lp`` on 12 pins
-over the slew limit on one net of the partition, and for ``irf_top-lp`` on
-the partition's report and on a frozen check that cannot run on a database
-equal to its start (run record r22). The new partition's
-boundary arcs at SS are slower than revision 1.2's, by up to 10.0 ps on the
-clock to ``rd_data``; with them the top's sign-off slack and its flat setup
-are unchanged, the flat hold is +13.29 ps and the insertion 573.13 ps. The
-open items are on signoff/pending. Revision 1.2, signed off on run r21
-(release 1.2, run record r21), is the last signed-off revision.
+those of revision 1.2. Run r23 (``make signoff`` from a checkout whose build
+folder began empty) gave SIGNOFF PASS for all five configurations, revision
+1.3's ``irf_part-lp`` and ``irf_top-lp`` among them, the partition after a
+scripted ECO on its routed database that split three nets near the slew
+limit (run record r23). One project check fails: 649 of the new partition's
+736 boundary arcs at SS are slower than revision 1.2's, by up to 34.1 ps on
+the clock to ``rd_data`` and 50.8 ps on the write-back data setup. With
+them the top's sign-off slack and its flat setup are those of revision 1.2,
+the flat hold is +13.30 ps and the insertion 573.95 ps. Revision 1.3 is
+therefore not signed off, and the open item is on signoff/pending.
+Revision 1.2, signed off on run r21 (release 1.2, run record r21), is the
+last signed-off revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 15 15
+   :widths: 28 18 18 18 18
 
-   * - Timing of ``irf_top``, revision 1.2, worst slack (ps)
-     - Sign-off
-     - Flat check
-     - Run
+   * - Timing of ``irf_top``, worst slack (ps)
+     - Sign-off, revision 1.2, r21
+     - Flat check, revision 1.2, r21
+     - Sign-off, revision 1.3, r23
+     - Flat check, revision 1.3, r23
    * - Setup, ``func``, SS
      - +15.5
      - +15.46
-     - r21
+     - +15.5
+     - +15.46
    * - Hold, FF
      - +13.7
      - +8.04
-     - r21
+     - +13.7
+     - +13.30
 
 Every slack of this section, in the text and in the table, is an estimate.
 The top's sign-off slack rests on the partition's abstract timing views, and

@@ -1167,9 +1167,12 @@ buffer of the driver's Vt (BUFx12f, or BUFx4f for four loads or fewer)
 halfway between the driver and the centre of the other loads takes those
 over, so a lone far load gets a repeater in the middle of its wire. Only the new cells move, the touched nets
 are routed again, and antennas and the router's markers are checked before
-the final report, GDS and timing views are written again. The index bit
-reaches its far gates one buffer later, well inside the partition's setup
-slack, and no boundary arc or port changes.
+the final report, GDS and timing views are written again. In run r23 it split
+three nets, the index bit and two scan hops, and the worst slew came to
+0.2879 ns at SS and 0.2494 ns at FF. The index bit reaches its far gates
+one buffer later, well inside the partition's setup slack. No port
+changes, and the router's rework of neighbouring wires moved no boundary
+arc by more than 2.2 ps.
 
 Verification
 ~~~~~~~~~~~~
@@ -1182,7 +1185,7 @@ and the RTL check prove the netlist against the patched RTL. Mutants and
 coverage run on the patched RTL. A mutant that only keeps a gate or an
 isolation enable on changes no output, and is listed with that reason. One
 that changes the function and escapes the bench is an open item. The
-measured figures are those of run r22 (runs/ index).
+measured figures are those of run r23 (runs/ index).
 
 What is not specified
 ---------------------

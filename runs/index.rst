@@ -233,3 +233,13 @@ runs use stand-in views of the partition unless the row says otherwise.
      - 0 router, 0 deck
      - 1,967 irf_top-lp (revision 1.2's), 3,250 irf_part-lp
      - r22-partition-power
+   * - r23
+     - both revisions from a clean checkout on a new machine; the top's M8 and M9 resistances; revision 1.3's partition ECO for slew; ``make signoff``
+     - GDS of every level, the ECO's partition and the merged top; sign-off of the five configurations (all SIGNOFF PASS), project checks of both revisions (boundary arcs fail), hand-off from revision 1.3
+     - +15.5 sign-off, irf_top-lp (+91.9 irf_part-lp)
+     - 0
+     - +13.7 sign-off, irf_top-lp (+13.3 irf_part-lp)
+     - 0
+     - 0 router, 0 deck
+     - 1,967 irf_top-lp (revision 1.2's), 3,251 irf_part-lp
+     - r23-partition-eco

@@ -23,18 +23,18 @@ irf_part-lp,bench_operands_per_cycle,3
 irf_part-lp,bench_swap_reissue_cycles,13
 irf_part-lp,bench_workload_end_ns,4250
 irf_part-lp,bench_workload_start_ns,500
-irf_part-lp,cell_area_um2,3250.29
+irf_part-lp,cell_area_um2,3250.79
 irf_part-lp,core_area_um2,7152.36
 irf_part-lp,die_area_um2,7201.35
 irf_part-lp,excepted_endpoints,0
 irf_part-lp,exceptions,1
-irf_part-lp,hold_slack_ns,0.013293
+irf_part-lp,hold_slack_ns,0.013302
 irf_part-lp,period_ns,1.25
-irf_part-lp,power_mw,7.74709
-irf_part-lp,setup_slack_ns,0.091845
+irf_part-lp,power_mw,7.74735
+irf_part-lp,setup_slack_ns,0.091898
 irf_part-lp,synth_cells,24939
 irf_part-lp,timed_endpoints,14374
-irf_part-lp,wire_length_um,190711
+irf_part-lp,wire_length_um,190737
 irf_top,bench_cycles,3411
 irf_top,bench_operand_latency_cycles,5
 irf_top,bench_operands_per_cycle,3
@@ -87,7 +87,7 @@ irf_top-lp,exceptions,13
 irf_top-lp,hold_slack_ns,0.013731
 irf_top-lp,max_delays_ns,1.25
 irf_top-lp,period_ns,1.25
-irf_top-lp,power_mw,63.8685
+irf_top-lp,power_mw,63.8703
 irf_top-lp,setup_slack_ns,0.015463
 irf_top-lp,synth_cells,7882
 irf_top-lp,timed_endpoints,8572

@@ -17,8 +17,9 @@ in revision 1.2's top layout. These power figures are estimates, since they
 include the SRAM macros' power from the macro's typical-only Liberty view. Of
 the partition's 10.22 mW saving, 8.25 mW is the macros' own clock-pin energy
 in that view, in which the power of its two macros falls from 8.874 to 0.627
-mW. Revision 1.3 is not signed off: its partition has an open slew item
-(section Status).
+mW. Revision 1.3 passes sign-off at both levels but is not signed off, since
+one project check, its partition's boundary arcs against revision 1.2's,
+fails (section Status).
 
 ![routed top, revision 1.3](runs/irf_top_eco.png)
 
@@ -29,8 +30,8 @@ top edge with the bypass and the write-back history, and the window-state
 unit and register port in the south-west slot. The BUSY ECO's 95 cells stand
 at the east end of the spine, along it and in the south-west slot
 (run record r20). The routed partition of revision 1.3 is in
-runs/irf_part_lp.png (run r22), the released one in runs/irf_part_final.png
-(run r09, whose layout r18 to r22 repeat).
+runs/irf_part_lp.png (run r23, after its ECO), the released one in
+runs/irf_part_final.png (run r09, whose layout r18 to r23 repeat).
 
 The documents are in doc/: the Lannion-IRF specification, the Lannion-IRF
 interface specification with the ports and registers, the Lannion-IRF
@@ -40,48 +41,45 @@ runs/.
 
 ## Status
 
-Revision 1.2 is signed off (release 1.2, run r21). Revision 1.3 is built and
-judged, and is not signed off. Run r22 is `make -j 3 signoff
-SIGNOFF_FLAGS=--record` on a checkout whose build folder began empty, cloned
-at commit c77142d and fast-forwarded to commits 5b347b0 and 882dabe before
-any stage that they changed had run (run record r22). It
-rebuilt revision 1.2 as released (netlists, DEFs and views equal r21's byte
-for byte), built revision 1.3's partition and merged the top's GDS with it,
-ran the sign-off command on the five configurations and the project checks
-on both revisions, and wrote the hand-off views from revision 1.3. Its exit
-status is 2, from the items below.
+Revision 1.2 is signed off (release 1.2, run r21). Revision 1.3 passes
+sign-off at both levels, and one project check still fails on it, so by the
+project's rule it is not signed off. Run r23 rebuilt both revisions in a
+clone whose build folder began empty, on a machine without earlier builds,
+with separate makes of each level and then `make -j 3 signoff
+SIGNOFF_FLAGS=--record`, which found every stage up to date, ran the sign-off
+command on the five configurations and the project checks on both
+revisions, and wrote the hand-off views from revision 1.3 (run record r23).
+It ended with exit status 1, from the boundary-arc check below.
 
-| configuration | `make signoff`, run r22 | release |
+| configuration | `make signoff`, run r23 | release |
 |---|---|---|
-| `irf_part` | SIGNOFF PASS, 27 checks passed | release 1.2 (r21): SIGNOFF PASS, 29 checks |
+| `irf_part` | SIGNOFF PASS, 28 checks passed | release 1.2 (r21): SIGNOFF PASS, 29 checks |
 | `irf_top`, revision 1.1 | SIGNOFF PASS, 29 checks passed | release 1.2 (r21): SIGNOFF PASS, 30 checks |
 | `irf_top-eco`, revision 1.2 | SIGNOFF PASS, 30 checks passed | release 1.2 (r21): SIGNOFF PASS, 31 checks |
-| `irf_part-lp`, revision 1.3 | SIGNOFF FAIL, 27 passed, electrical failed | not run |
-| `irf_top-lp`, revision 1.3 | SIGNOFF FAIL, 27 passed; frozen and goals stopped, levels failed | not run |
+| `irf_part-lp`, revision 1.3 | SIGNOFF PASS, 29 checks passed | not run |
+| `irf_top-lp`, revision 1.3 | SIGNOFF PASS, 30 checks passed | not run |
 
-Open items of revision 1.3, on signoff/pending:
+Revision 1.3's partition passes the slew limit through a scripted ECO on
+its routed database (`make irf_part_lp-eco`, specification section
+Revision 1.3, Routed ECO): three nets split, worst slew 0.2879 ns at SS and
+0.2494 ns at FF against 0.32 ns, where r22 had 12 pins over. Its top takes
+revision 1.1's top as the frozen start, as revision 1.2's configuration
+does, since revision 1.3's top is revision 1.2's database (`make
+check-lp-top` compares the files byte for byte).
 
-- `irf_part-lp:electrical`: 9 pins at FF (worst 0.3255 ns) and 3 at SS
-  (0.3208 ns) over the 0.32 ns slew limit, all on one net of read port b's
-  isolated index. The fix is a scripted ECO on the routed partition that
-  splits the net; it was not made. The flat check (`flat_timing` row) fails
-  on the same net in each of the seven copies, and the top's `levels` check
-  fails on the partition's report.
-- `liberty_arcs`: the new partition's boundary arcs at SS are slower than
-  revision 1.2's (clock to `rd_data` up to 10.0 ps, input setup up to
-  47.3 ps), against the plan's bar of no slower; its insertion is 7.6 ps
-  earlier. With them the top's sign-off slack is unchanged (+15.5 ps setup
-  and +13.7 ps hold, estimates on the partition's abstract), and the flat
-  check reads +15.46 ps setup and +13.29 ps hold (estimates, typical-only
-  SRAM view) and 573.13 ps of insertion.
-- `irf_top-lp:frozen`, a fault of the sign-off command's use here (a `tool:`
-  row): the frozen check refuses a start equal to the final layout, and the
-  top of revision 1.3 is revision 1.2's database unchanged. `make
-  check-lp-top` compares the database, DEF and netlist byte for byte in its
-  place, and they are equal.
+The open item of revision 1.3, on signoff/pending:
 
-Release 1.3 was not run, since the release bars allow no open item. The
-runs are in runs/index.rst.
+- `liberty_arcs`: 649 of the new partition's 736 boundary arcs at SS are
+  slower than revision 1.2's, against the plan's bar of no slower (clock to
+  `scan_out` up to 102.5 ps, `wb1_data` setup up to 50.8 ps, `wb1_valid`
+  setup 47.1 ps, clock to `rd_data` up to 34.1 ps). With them the top's
+  sign-off reads revision 1.2's slack (+15.5 ps setup and +13.7 ps hold,
+  estimates on the partition's abstract), and flat timing +15.46 ps setup
+  and +13.30 ps hold (estimates, typical-only SRAM view) with 573.95 ps of
+  insertion and 54.94 ps of skew at SS. One attempt was made.
+
+Release 1.3 was not run, since one of the project's checks fails. The runs
+are in runs/index.rst.
 
 Known weakness of the bench, which is locked from revision 1.3 on: the model
 accepts the trap request of a window command issued at a-1 or a of a core
@@ -100,8 +98,8 @@ RTL, model and bench, so the frozen files build revision 1.1 as released.
 Revision 1.3's change is the patch eco/part_power.patch to the partition's
 RTL, applied to a copy in the same way; the bench and model are unchanged.
 
-Every figure below is that of revision 1.2 from run r21 unless the row names
-another run or level.
+Every figure below is that of revision 1.2 from run r21, which run r23
+repeated, unless the row names another revision, run or level.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -117,16 +115,19 @@ another run or level.
 | skew across the hierarchy | 100 ps | 63.7 ps at SS, 40.4 ps at FF | checks/flat_timing |
 | clock slew, TT | 60 ps | 41.8 ps irf_top, 38.4 ps irf_part | sign-off clocks |
 | slew, SS, worst pin | 0.32 ns | 0.280 ns irf_top, 0.290 ns irf_part; no pin over in the flat view | sign-off electrical, checks/flat_timing |
+| slew, worst pin, revision 1.3's partition after its ECO | 0.32 ns | 0.2879 ns at SS, 0.2494 ns at FF; no pin over in the flat view | r23, sign-off electrical, checks/flat_timing |
+| flat timing, revision 1.3 | as above | setup +15.46 ps, hold +13.30 ps (estimates, typical-only SRAM view), insertion 573.95 ps, skew 54.94 ps at SS | r23, checks/flat_timing |
 | IR drop, irf_part, from its M6 pins | 1.0% share of 3% | 0.985% VDD, 0.851% VSS (estimate, typical-only SRAM view) | sign-off |
 | IR drop, irf_top, from the bump pattern | 2.0% share of 3% | 0.803% VDD, 0.801% VSS (estimate, typical-only SRAM view) | sign-off, checks/ir_split |
 | IR drop, both levels | 3% | 1.788% VDD, 1.652% VSS (estimate, typical-only SRAM view) | checks/ir_split |
-| power of the workload, TT, irf_part | 14.38 mW at most (revision 1.3) | 7.747 mW revision 1.3 (17.969 revision 1.2), both estimates (typical-only SRAM view) | r22, sign-off |
-| power of the workload, TT, irf_top with partitions | 110.3 mW at most (revision 1.3) | 63.868 mW revision 1.3 (135.407 revision 1.2), both estimates (typical-only SRAM view) | r22, sign-off |
+| IR drop, both levels, revision 1.3 | 3% | 0.897% VDD, 0.979% VSS (estimate, typical-only SRAM view) | r23, checks/ir_split |
+| power of the workload, TT, irf_part | 14.38 mW at most (revision 1.3) | 7.747 mW revision 1.3 (17.969 revision 1.2), both estimates (typical-only SRAM view) | r23, sign-off |
+| power of the workload, TT, irf_top with partitions | 110.3 mW at most (revision 1.3) | 63.870 mW revision 1.3 (135.407 revision 1.2), both estimates (typical-only SRAM view) | r23, sign-off |
 | DRC, LVS, both levels | clean | DRC 0 judged markers in the windows drawn (173 of 861 at the top, 36 of 80 in the partition; rules that stock blocks break too are not judged), LVS traced with no error | sign-off |
 | ECO: cells added, removed, moved | goals 120, 1, 0 | 95, 1, 0 | sign-off frozen |
-| total placed cells | about 196,000 | 194,453 (7 x 25,759 + 14,140) | sign-off placement |
+| total placed cells | about 196,000 | 194,453 (7 x 25,759 + 14,140); revision 1.3 186,858 (7 x 24,674 + 14,140) | sign-off placement |
 | SLVT instances | 0 | 0 at both levels | checks/vt_report.tcl |
-| RVT share | 30% at least | 78.7% irf_part, 72.8% irf_top | checks/vt_report.tcl |
+| RVT share | 30% at least | 78.7% irf_part (78.5% revision 1.3), 72.8% irf_top | checks/vt_report.tcl |
 | partition utilization | 54% | 53.4% | sign-off placement |
 | channels between partitions | 12 um at most | 8.2 um | r16, same floorplan |
 | die | 401.328 x 200.880 um, 80,619 um2 | 401.328 x 200.880 um, 80,619 um2 | sign-off placement |
