@@ -154,7 +154,7 @@ SIGNOFF PASS at both levels signs the design off.
 | `make irf_top-busy` | revision 1.2: the BUSY ECO on the released database (synthesis of the patched RTL, cones copied in, placement with the released cells held, scan stitch, incremental route, extraction, repair of the new cells, final and GDS) |
 | `make eco-sources` | the patched copy of the RTL, model and bench under build/eco, from eco/busy_flag.patch |
 | `make lp-sources` | revision 1.3's copy of the RTL under build/lp, from eco/part_power.patch |
-| `make irf_part_lp-abstract` | revision 1.3's partition to GDS and its views, with the partition's rules in build/irf_part_lp |
+| `make irf_part_lp-eco`, `make irf_part_lp-abstract` | revision 1.3's partition to GDS with the partition's rules in build/irf_part_lp, the scripted ECO on its routed database that splits nets near the slew limit (flow variant lp_eco), and the views from the ECO's database |
 | `make irf_top_lp-gds` | revision 1.3's top: revision 1.2's database with its GDS merged again with the new partition |
 | `make -j 3 signoff` | both levels from a clean checkout to GDS (the partition first, then the top with its clock trim and timing ECO and the BUSY ECO, and revision 1.3's partition, while the released partition's sign-off runs), the sign-off runs of revision 1.2's two tops beside revision 1.3's partition, then revision 1.3's top, `make checks checks-lp`, then `make handoff`; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `SIGNOFF_FLAGS=--release` makes it a release run, which compares the figures with that file |
 | `make handoff` | the views for chip integration from revision 1.3 (the new partition's final database and revision 1.2's top merged with it) into build/handoff, listed in its MANIFEST (Lannion-IRF integration notes, section Hand-off views) |
