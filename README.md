@@ -165,11 +165,10 @@ SIGNOFF PASS at both levels signs the design off.
 `build/` holds every result and is not committed. Every stage saves its
 database and reruns only when the content of its inputs changes.
 
-`make ci` took 10.7 minutes (640 s) on a fresh clone of commit a208462,
+`make ci` took 6.8 minutes (410 s) on a fresh clone of commit 528778e,
 alone on the machine, against an aim of 20. Its thirteen sign-off runs go
 side by side with the flow through global placement. The commits after it
-change the bad-input checks, the open items' wording and the records, which
-CI does not run. An earlier run on commit 882dabe took 990 s beside a
-sign-off make.
+change documents, records and the open items' wording, which CI does not
+run. Earlier, on the previous machine, it took 640 s on commit a208462.
 Commit 3841303 brought the bench's build from 25 minutes to about two, since
 the simulator had inlined the bench's cycle task at each of its calls.
