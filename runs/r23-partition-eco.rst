@@ -9,10 +9,13 @@ right M8 and M9 sheet resistances. It was fast-forwarded to commit 937a7a4
 commit fe87d9e (the ECO's second split rule) before the ECO ran to its end,
 and to commit 528778e (the top's frozen table) before the sign-off runs.
 The later commits between them change documents and signoff/pending only.
-The levels were built by separate makes of the same clone: ``make
-irf_part-abstract`` (10:33 to 11:48), ``make irf_part_lp-final`` (10:35 to
-11:45), ``make irf_part_lp-abstract`` (11:53 to 12:29) and ``make
-irf_top-busy`` (11:50 to 13:49). ``make -j 3 signoff
+The levels were built by separate makes of the same clone, so that the two
+partitions could be built side by side: the released partition by the
+first step of a ``make signoff`` whose outer make was then stopped
+(``make irf_part-abstract``, 10:33 to 11:45), ``make irf_part_lp-final``
+(10:35 to 11:44), ``make irf_part_lp-abstract`` (11:53 to 12:28, after a
+first start at 11:46 that was stopped for the ECO's second split rule) and
+``make irf_top-busy`` (11:50 to 13:49). ``make -j 3 signoff
 SIGNOFF_FLAGS=--record`` then found every stage up to date, merged revision
 1.3's top GDS, ran the sign-off command on the five configurations and the
 project checks of both revisions, and wrote the hand-off views
